@@ -143,9 +143,18 @@ module qrd_param_fifo
     end
   end
 
+  // last has a reset so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rot_last <= 1'b0;
+    end else if (load) begin
+      rot_last <= buffer[buffer_read_ptr][52];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      {rot_last, rot_tag, rot_data} <= buffer[buffer_read_ptr];
+      {rot_tag, rot_data} <= buffer[buffer_read_ptr][51:0];
     end
   end
 

@@ -99,9 +99,18 @@ module qrd_r_output
     end
   end
 
+  // last has a reset so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rrow_last <= 1'b0;
+    end else if (load) begin
+      rrow_last <= entry[read_ptr][BEAT_W-1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      {rrow_last, rrow_tag, rrow_data} <= entry[read_ptr];
+      {rrow_tag, rrow_data} <= entry[read_ptr][BEAT_W-2:0];
     end
   end
 

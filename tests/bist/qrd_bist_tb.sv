@@ -147,7 +147,7 @@ module qrd_bist_tb;
     );
   end
 
-  // clock gate and lockup latch wrappers
+  // clock gate wrapper and the lockup latch cell of the scan chains
   logic gate_enable = 1'b0;
   logic scan_en = 1'b0;
   logic gated_clk;
@@ -162,10 +162,10 @@ module qrd_bist_tb;
     .gated_clk(gated_clk)
   );
 
-  qrd_lockup_latch u_lockup (
-    .clk(clk),
-    .d(latch_d),
-    .q(latch_q)
+  DLLx1_ASAP7_75t_L u_lockup (
+    .CLK(clk),
+    .D(latch_d),
+    .Q(latch_q)
   );
 
   always @(posedge gated_clk) begin

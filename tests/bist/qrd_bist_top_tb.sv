@@ -7,6 +7,7 @@ module qrd_bist_top_tb;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'h9;
   localparam logic [31:0] IDCODE = 32'h1000_D001;
   localparam logic [1:0]  ST_DONE = 2'b10;
+  localparam int          BIST_LIMIT = 3000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -28,6 +29,8 @@ module qrd_bist_top_tb;
   logic [11:0] scan_out;
 
   int errors = 0;
+  int bist_cycles = 0;
+  bit measuring = 1'b0;
 
   always begin
     #0.470 clk = 1'b1;
@@ -66,6 +69,13 @@ module qrd_bist_top_tb;
     .scan_in(12'd0),
     .scan_out(scan_out)
   );
+
+  // op_ready is low from the request edge at the core until done
+  always @(posedge clk) begin
+    if (measuring && op_ready !== 1'b1) begin
+      bist_cycles++;
+    end
+  end
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -138,6 +148,8 @@ module qrd_bist_top_tb;
     check(value == IDCODE, $sformatf("idcode read %h", value));
 
     // request, then poll the status until done
+    check(op_ready === 1'b1, "op_ready not high before bist");
+    measuring = 1'b1;
     shift_ir(IR_MBIST_CTRL);
     shift_dr(1, 32'd1, value);
     shift_ir(IR_MBIST_STATUS);
@@ -160,6 +172,9 @@ module qrd_bist_top_tb;
       check(value[31:4] == 28'd0, "failure reported on clean macros");
     end
     check(op_ready === 1'b1, "op_ready not back after bist");
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    check(bist_cycles > 0, "op_ready never fell, so bist did not run");
+    check(bist_cycles <= BIST_LIMIT, $sformatf("bist took %0d core cycles, limit %0d", bist_cycles, BIST_LIMIT));
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -17,7 +17,6 @@ sources=(
   rtl/qrd_clock_mux.sv
   rtl/qrd_clock_reset.sv
   rtl/qrd_clock_gate.sv
-  rtl/qrd_lockup_latch.sv
   rtl/qrd_mbist_collar.sv
   rtl/qrd_sram_64x64.sv
   rtl/qrd_sram_128x64.sv

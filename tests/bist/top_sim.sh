@@ -5,45 +5,43 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 netlist=${1:-}
-libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+pin="taskset -c 0-3"
+
+fail() {
+  echo "FAIL: $*"
+  exit 1
+}
+
+for tool in verilator yosys python3; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
 
 # the rtl's assertions judge state before reset, so only netlists start from random values
 start="+verilator+rand+reset+0"
-models=(sim/asap7_cells.sv sim/fakeregfile_model.sv sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv)
 if [ -z "$netlist" ]; then
-  build=$root/build/dft/top_rtl
+  build=$root/build/sims/bist_rtl
+  rm -rf "$build"
   mkdir -p "$build"
+  models=(sim/asap7_cells.sv sim/fakeregfile_model.sv sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv)
   mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 else
-  [ -f "$netlist" ] || { echo "FAIL: no netlist $netlist"; exit 1; }
-  build=$root/build/dft/top_netlist
+  [ -f "$netlist" ] || fail "no netlist $netlist"
+  build=$root/build/sims/bist
   start="+verilator+rand+reset+2"
+  rm -rf "$build"
   mkdir -p "$build"
-
-  # cell models from the kit's Liberty functions; the clock gate has none there, and
-  # the cells that sim/asap7_cells.sv models are left out to avoid a second definition
-  lib_files=()
-  for lib in "$libs"/asap7sc7p5t_*_{L,R,SL}VT_TT_*.lib*; do
-    case $lib in *FAKE*|*SRAM*) continue ;; esac
-    copy=$build/lib/$(basename "${lib%.gz}")
-    mkdir -p "$build/lib"
-    [ -f "$copy" ] || { case $lib in *.gz) gzip -dc "$lib" > "$copy" ;; *) cp "$lib" "$copy" ;; esac }
-    lib_files+=("$copy")
-  done
-  read_cmd=""
-  for lib in "${lib_files[@]}"; do
-    read_cmd+="read_liberty -ignore_miss_func -overwrite $lib; "
-  done
-  yosys -q -l "$build/cells.log" -p "$read_cmd delete DLLx1_ASAP7_75t_L INVx1_ASAP7_75t_L AO22x1_ASAP7_75t_L; write_verilog -noattr $build/cells.v" \
-    || { echo "FAIL: cell models"; exit 1; }
-  design=("$build/cells.v" "$netlist")
+  list=$($pin python3 sim/cell_models.py "$netlist" "$build/cells") || fail "cell models"
+  mapfile -t models <<< "$list"
+  design=("$netlist")
 fi
 
 sources=("${models[@]}" "${design[@]}" tests/bist/qrd_bist_top_tb.sv)
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+built=$(date +%s)
+timeout 3600 $pin verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --x-assign unique --x-initial unique \
   --top-module qrd_bist_top_tb -Mdir "$build/verilator" -o qrd_bist_top_tb "${sources[@]}" \
-  > "$build/verilator.log" 2>&1 || { tail -30 "$build/verilator.log"; echo "FAIL: verilator build"; exit 1; }
+  > "$build/verilator.log" 2>&1 || { tail -30 "$build/verilator.log"; fail "verilator build"; }
+echo "verilator build took $(( $(date +%s) - built )) s"
 
 # name, expected outcome, plusargs
 cases=(
@@ -56,12 +54,13 @@ cases=(
 )
 
 failures=0
+longest=0
 seed=1
 for entry in "${cases[@]}"; do
   IFS='|' read -r name expected plusargs <<< "$entry"
   log=$build/$name.log
   # shellcheck disable=SC2086
-  "$build/verilator/qrd_bist_top_tb" +verilator+seed+$seed $start $plusargs > "$log" 2>&1
+  timeout 600 $pin "$build/verilator/qrd_bist_top_tb" +verilator+seed+$seed $start $plusargs > "$log" 2>&1
   status=$?
   seed=$((seed + 1))
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
@@ -69,17 +68,21 @@ for entry in "${cases[@]}"; do
   else
     outcome=fail
   fi
+  [ $status -eq 124 ] && outcome=time-out
   report=$(grep -m1 '^status' "$log")
+  cycles=$(grep -m1 -o 'FIGURE bist_cycles [0-9]*' "$log" | grep -o '[0-9]*$')
   if [ "$outcome" = "$expected" ]; then
-    printf '%-12s %s as expected: %s\n' "$name" "$outcome" "$report"
+    printf '%-12s %s as expected, %s core cycles: %s\n' "$name" "$outcome" "${cycles:--}" "$report"
+    [ "$expected" = pass ] && [ "${cycles:-0}" -gt $longest ] && longest=$cycles
   else
     printf '%-12s %s, expected %s (see %s)\n' "$name" "$outcome" "$expected" "$log"
+    grep '^FAIL' "$log" | head -5
     failures=$((failures + 1))
   fi
 done
 
 if [ $failures -ne 0 ]; then
-  echo "FAIL: $failures of ${#cases[@]} runs"
-  exit 1
+  fail "$failures of ${#cases[@]} runs"
 fi
-echo "PASS: ${#cases[@]} runs"
+echo "FIGURE bist_cycles $longest"
+echo "PASS: ${#cases[@]} runs on ${netlist:-the rtl}, bist within $longest core cycles"
