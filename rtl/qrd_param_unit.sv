@@ -490,8 +490,6 @@ module qrd_param_unit #(
   end
 
   // s sums and r products in cycle 13
-  logic signed [41:0] s_sum_re_14;
-  logic signed [41:0] s_sum_im_14;
   logic signed [41:0] r_re_14;
   logic signed [41:0] r_im_14;
 
@@ -503,8 +501,16 @@ module qrd_param_unit #(
   logic [39:0] s_im_partial_carry;
   logic [39:0] s_im_final_sum;
   logic [39:0] s_im_final_carry;
-  logic [39:0] s_re_total;
-  logic [39:0] s_im_total;
+  logic [20:0] s_re_low;
+  logic [20:0] s_im_low;
+  logic [20:0] s_re_high_plus;
+  logic [20:0] s_im_high_plus;
+  logic [19:0] s_re_high_14;
+  logic [19:0] s_im_high_14;
+  logic [19:0] s_re_high_plus_14;
+  logic [19:0] s_im_high_plus_14;
+  logic        s_re_carry_14;
+  logic        s_im_carry_14;
 
   // the two subtracted words are inverted, and the carry words, whose bit 0 is free, add the two ones
   qrd_csa #(.WIDTH(40)) u_s_re_first (
@@ -539,12 +545,22 @@ module qrd_param_unit #(
     .carry(s_im_final_carry)
   );
 
-  assign s_re_total = s_re_final_sum + {s_re_final_carry[39:1], 1'b1};
-  assign s_im_total = s_im_final_sum + s_im_final_carry;
+  // only bits 39:20 of the s sums are used, so their carry-propagate adds are
+  // split at bit 20: the upper half is formed with and without the low half's
+  // carry, which picks one in cycle 14. A 40-bit add after the two CSA levels
+  // did not fit the cycle
+  assign s_re_low = 21'(s_re_final_sum[19:0]) + 21'({s_re_final_carry[19:1], 1'b1});
+  assign s_im_low = 21'(s_im_final_sum[19:0]) + 21'(s_im_final_carry[19:0]);
+  assign s_re_high_plus = {s_re_final_sum[39:20], 1'b1} + {s_re_final_carry[39:20], 1'b1};
+  assign s_im_high_plus = {s_im_final_sum[39:20], 1'b1} + {s_im_final_carry[39:20], 1'b1};
 
   always_ff @(posedge clk) begin
-    s_sum_re_14 <= 42'($signed(s_re_total));
-    s_sum_im_14 <= 42'($signed(s_im_total));
+    s_re_high_14 <= s_re_final_sum[39:20] + s_re_final_carry[39:20];
+    s_im_high_14 <= s_im_final_sum[39:20] + s_im_final_carry[39:20];
+    s_re_high_plus_14 <= s_re_high_plus[20:1];
+    s_im_high_plus_14 <= s_im_high_plus[20:1];
+    s_re_carry_14 <= s_re_low[20];
+    s_im_carry_14 <= s_im_low[20];
     r_re_14 <= 42'(shared_product);
     r_im_14 <= 42'($signed(40'(r_im_sum + r_im_carry)));
   end
@@ -572,8 +588,8 @@ module qrd_param_unit #(
   logic [4:0] shift_r;
   logic       sat;
 
-  assign s_re_rounded = round_half(24'(s_sum_re_14 >>> 20));
-  assign s_im_rounded = round_half(24'(s_sum_im_14 >>> 20));
+  assign s_re_rounded = round_half(24'($signed(s_re_carry_14 ? s_re_high_plus_14 : s_re_high_14)));
+  assign s_im_rounded = round_half(24'($signed(s_im_carry_14 ? s_im_high_plus_14 : s_im_high_14)));
   assign shift_r = shift_s_pipe[LAST];
   assign r_re_shifted = 24'(r_re_14 >>> 18) >>> shift_r;
   assign r_im_shifted = 24'(r_im_14 >>> 18) >>> shift_r;
