@@ -29,7 +29,11 @@ export LEF_FILES LIBS_SS LIBS_FF LIBS_TT PLACE_SITE CORE_MARGIN CORE_UTILIZATION
 export MACRO_EDGE_BAND MACRO_CHANNEL MACRO_PAIR_GAP MACRO_INPUT_BAND PARAM_OFFSET MACRO_HALO TAP_CELL TAP_DISTANCE
 export PIN_DEPTH PIN_PITCH_VERTICAL_EDGE PIN_PITCH_HORIZONTAL_EDGE
 export BUMP_PITCH BUMP_SIZE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_LANE_WIDTH
+export SCAN_CHAINS SCAN_STRIPES SCAN_EDGE_BAND SCAN_GROUP_PITCH SCAN_LOCKUP_CELL
 export FLOW_MODE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD
+export CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN HOLD_CELLS
+export CTS_MACRO_BUFFER CTS_MACRO_BUFFER_OFFSET CTS_MACRO_DELAY CTS_TAP_REACH CTS_TAP_WIRE CTS_TAP_PENALTY CTS_TAP_PASSES
+export ROUTING_ADJUSTMENT FILL_CELLS
 export PORT_BUFFER SETUP_MARGIN REPAIR_SEQUENCE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 export SDC_FILES_FLOW := $(call mode_sdc,flow)
 $(foreach mode,$(MODES),$(eval export SDC_FILES_$(shell echo $(mode) | tr a-z A-Z) := $(call mode_sdc,$(mode))))
@@ -42,7 +46,7 @@ OPENROAD := $(PIN) openroad -exit -no_init -threads $(THREADS)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -1)
 STAGE_COMMON := flow/common.tcl "$(OPENROAD_VERSION)" "$(LEF_FILES)" "$(LIBS_SS)" "$(LIBS_FF)"
 
-.PHONY: all synth floorplan place reports macro-views clean FORCE
+.PHONY: all synth floorplan place cts grt route final reports macro-views clean FORCE
 .DELETE_ON_ERROR:
 all: place reports
 
@@ -98,19 +102,47 @@ MACRO_SETTINGS := CORE_MARGIN MACRO_EDGE_BAND MACRO_CHANNEL MACRO_PAIR_GAP MACRO
 TAPCELL_SETTINGS := MACRO_HALO TAP_CELL TAP_DISTANCE
 PIN_SETTINGS := CORE_MARGIN PIN_DEPTH PIN_PITCH_VERTICAL_EDGE PIN_PITCH_HORIZONTAL_EDGE
 PDN_SETTINGS := CORE_MARGIN MACRO_HALO BUMP_PITCH BUMP_SIZE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_LANE_WIDTH
-GPLACE_SETTINGS := FLOW_MODE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD DONT_USE_CELLS
+GPLACE_SETTINGS := FLOW_MODE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD DONT_USE_CELLS \
+	SCAN_CHAINS SCAN_STRIPES SCAN_EDGE_BAND SCAN_GROUP_PITCH SCAN_LOCKUP_CELL
 PLACE_SETTINGS := $(GPLACE_SETTINGS) PORT_BUFFER SETUP_MARGIN REPAIR_SEQUENCE
 
-$(eval $(call stage,floorplan,$(BUILD)/1_synth.v,,2_1_floorplan,$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage,floorplan,$(BUILD)/1_synth.v,flow/scan_swap.tcl,2_1_floorplan,$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage,macros,$(BUILD)/2_1_floorplan.odb,,2_2_macros,$(MACRO_SETTINGS)))
 $(eval $(call stage,tapcell,$(BUILD)/2_2_macros.odb,,2_3_tapcell,$(TAPCELL_SETTINGS)))
 $(eval $(call stage,pins,$(BUILD)/2_3_tapcell.odb,,2_4_pins,$(PIN_SETTINGS)))
 $(eval $(call stage,pdn,$(BUILD)/2_4_pins.odb,,2_5_pdn,$(PDN_SETTINGS)))
-$(eval $(call stage,gplace,$(BUILD)/2_5_pdn.odb,$(SDC_FILES_FLOW),3_1_gplace,$(GPLACE_SETTINGS)))
+$(eval $(call stage,gplace,$(BUILD)/2_5_pdn.odb,$(SDC_FILES_FLOW) flow/scan_stitch.tcl,3_1_gplace,$(GPLACE_SETTINGS)))
 $(eval $(call stage,place,$(BUILD)/3_1_gplace.odb,$(SDC_FILES_FLOW),3_2_place,$(PLACE_SETTINGS)))
+
+CTS_SETTINGS := $(PLACE_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+	CTS_MACRO_BUFFER CTS_MACRO_BUFFER_OFFSET CTS_MACRO_DELAY CTS_TAP_REACH CTS_TAP_WIRE CTS_TAP_PENALTY CTS_TAP_PASSES HOLD_MARGIN HOLD_CELLS
+$(eval $(call stage,cts,$(BUILD)/3_2_place.odb,$(SDC_FILES_FLOW) flow/clock_balance.tcl,4_1_cts,$(CTS_SETTINGS)))
+GRT_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENT
+$(eval $(call stage,grt,$(BUILD)/4_1_cts.odb,$(SDC_FILES_FLOW),5_1_grt,$(GRT_SETTINGS)))
+$(eval $(call stage,route,$(BUILD)/5_1_grt.odb,,5_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER))
+$(eval $(call stage,final,$(BUILD)/5_2_route.odb,,6_final,FILL_CELLS))
+
+$(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+
+# the GDS from the final DEF and the kit's cell layouts; the register files
+# have no layout in the kit, so their cells stay empty
+GDS_FILES := $(foreach vt,$(VT_PLACE),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(abspath $(BUILD))
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(PIN) klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail $(LOGS)/6_gds.log; exit 1; }
+	tail -3 $(LOGS)/6_gds.log
 
 floorplan: $(BUILD)/2_5_pdn.odb
 place: $(BUILD)/3_2_place.odb
+cts: $(BUILD)/4_1_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # timing by mode at placement; a constraint that matches nothing fails too
 SDC_UNMATCHED := STA-036[0-9]|STA-047[0-9]|not found
@@ -146,25 +178,80 @@ $(REPORTS)/3_2_place.png: $(BUILD)/3_2_place.odb flow/layout_dump.py flow/layout
 	$(PIN) openroad -python -exit flow/layout_dump.py $< $(BUILD)/3_2_place.shapes > $(LOGS)/layout_dump.log
 	LAYOUT_DUMP=$(BUILD)/3_2_place.shapes LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
 
+$(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/layout_dump.py flow/layout_image.py
+	$(PIN) openroad -python -exit flow/layout_dump.py $< $(BUILD)/6_final.shapes > $(LOGS)/layout_dump_final.log
+	LAYOUT_DUMP=$(BUILD)/6_final.shapes LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
+
 reports: $(foreach mode,$(MODES),$(REPORTS)/timing_$(mode).txt) $(REPORTS)/ir_3_2_place.txt $(REPORTS)/3_2_place.png
 
 clean:
 	rm -rf $(BUILD)
 
 # floorplan targets on the placed database
-check-floorplan: $(BUILD)/3_2_place.odb $(BUILD)/2_1_floorplan.odb
-	$(PIN) openroad -python -exit scripts/check_floorplan.py $(BUILD)/3_2_place.odb $(BUILD)/2_1_floorplan.odb
+FLOORPLAN_ODB ?= $(BUILD)/3_2_place.odb
+check-floorplan: $(FLOORPLAN_ODB) $(BUILD)/2_1_floorplan.odb
+	$(PIN) openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_ODB) $(BUILD)/2_1_floorplan.odb
+
+# own checks of the scan chains, the cells and the scan-shift power, on the
+# placed database in CI and on the final one at sign-off
+CHECK_ODB ?= $(BUILD)/3_2_place.odb
+check-scan: $(CHECK_ODB)
+	$(PIN) openroad -python -exit scripts/check_scan.py $(CHECK_ODB)
+
+check-cells: $(CHECK_ODB)
+	$(PIN) openroad -python -exit scripts/check_cells.py $(CHECK_ODB)
+
+check-scan-power: $(CHECK_ODB) $(MACRO_POWER_VIEWS) $(LIBS_TT)
+	ODB=$(CHECK_ODB) $(PIN) openroad -exit -no_init -threads 1 scripts/check_scan_power.tcl > $(LOGS)/check_scan_power.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|note|[0-9]+ passed)' $(LOGS)/check_scan_power.log; exit $$status
+
+.PHONY: check-scan check-cells check-scan-power
+
+# netlist simulations: scan shift through every chain, four-state reset, BIST
+# with injected faults
+SIM_NETLIST ?= $(BUILD)/6_final.v
+sim-scan: $(SIM_NETLIST)
+	$(PIN) tests/scan/scan_sim.py $(SIM_NETLIST)
+
+sim-reset: $(SIM_NETLIST)
+	$(PIN) tests/reset/reset_sim.sh $(SIM_NETLIST)
+
+sim-bist: $(SIM_NETLIST)
+	$(PIN) tests/bist/top_sim.sh $(SIM_NETLIST)
+
+.PHONY: sim-scan sim-reset sim-bist
+
+# sign-off: the layout to GDS, the project's own checks on the final database
+# and netlist, each logged under build/checks, then every check of signoff.
+# A failed own check does not stop the others or signoff, but fails the target
+OWN_CHECKS := check-floorplan check-scan check-cells check-scan-power sim-scan sim-reset sim-bist
+signoff: $(BUILD)/6_final.gds $(REPORTS)/6_final.png macro-views views
+	@mkdir -p build/checks
+	@rm -f build/checks/*.log
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/6_final.odb FLOORPLAN_ODB=$(BUILD)/6_final.odb \
+	      > build/checks/$$check.log 2>&1; then echo "own check $$check: pass"; \
+	  else echo "own check $$check: FAIL (build/checks/$$check.log)"; fi; \
+	done | tee build/checks/summary.txt
+	$(PIN) signoff run signoff/qrd.toml --record -j $(THREADS)
+	@! grep -q FAIL build/checks/summary.txt
 
 # the checks of every landing
 ci-bench:
-	signoff run signoff/qrd.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/qrd.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-ci-flow: place reports check-floorplan macro-views
+ci-flow: place reports check-floorplan check-scan check-cells macro-views
 	signoff run signoff/qrd.toml --early $(BUILD)/3_2_place.odb --out build/signoff-early
 
 ci: ci-bench ci-model ci-flow
 
-.PHONY: check-floorplan ci ci-bench ci-model ci-flow
+.PHONY: check-floorplan signoff ci ci-bench ci-model ci-flow
+
+# an ad hoc script in the flow's environment: make tcl SCRIPT=path
+tcl:
+	$(OPENROAD) $(SCRIPT)
+.PHONY: tcl
+include flow/views.mk

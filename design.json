@@ -10,7 +10,6 @@
     "rtl/qrd_input_unit.sv",
     "rtl/qrd_lane_ctrl.sv",
     "rtl/qrd_lane_math.sv",
-    "rtl/qrd_lockup_latch.sv",
     "rtl/qrd_lzc.sv",
     "rtl/qrd_mbist.sv",
     "rtl/qrd_mbist_collar.sv",

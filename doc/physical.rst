@@ -138,6 +138,37 @@ Placement and repair read ``constraints/flow.sdc``, which holds
 ``test_mode`` at 0 and leaves ``scan_en`` free, so that shift paths are
 repaired too.
 
+Scan chains
+-----------
+
+The flops are swapped for the kit's scan flops before placement
+(``flow/scan_swap.tcl``): SDFHx1 for every rising-edge flop and SDFLx1 for
+the falling-edge TDO flop, with SE on ``scan_en``.  The four flops of the
+reset synchronizers stay plain.  The chains are stitched after global
+placement (``flow/scan_stitch.tcl``), so the order follows the placement that
+the timing-driven placer chose, and detailed placement and repair then see
+the scan nets.
+
+The order is one closed loop over the scan cells of the free ``clk``
+branch.  It runs in stripes across the upper arm of the L from the top down
+and then across the lower arm, 12 stripes to each arm and each stripe in the
+opposite direction to the last, and it returns up a 6 um band along the left
+edge.  Because each arm has an even number of stripes, the loop never runs
+across the notch.  Each gated branch (``u_input.data_clk``, ``pivot_clk``,
+``u_pass_queue.storage_clk``, ``u_r_output.storage_clk``) is snaked on its
+own, across its longer side in an even number of 4 um stripes, so that it
+ends one short side away from where it starts, and is spliced into the loop
+where that adds the least wire.  The loop is opened next to the TDO flop, the
+TCK branch's flops follow in nearest-neighbour order, and the TDO flop ends
+the last chain.  The loop is then cut into 12 pieces of equal length.
+
+A lockup latch (``scan_lockup_<chain>_<n>``) stands wherever consecutive
+stages sit on different branches, which with this order happens only where
+a gated branch or the TCK branch begins or ends.  A synchronizer's first
+stage may feed only its second stage and the next scan input, so it never
+ends a chain or launches into a lockup latch; where the order would do that,
+it trades places with the cell before it.
+
 Power grid
 ----------
 

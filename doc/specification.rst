@@ -15,12 +15,13 @@ The block is one flat level in ASAP7 with a single core clock ``clk`` at
 scan with 12 chains, memory BIST that runs March C- on every macro at core
 speed, and an IEEE 1149.1-style TAP that the chip daisy-chains.
 
-The specification has six chapters besides this one.  The port-level
+The specification has seven chapters besides this one.  The port-level
 behaviour is given in "QRD slot interface", the number formats and the
 bit-exact arithmetic in "Arithmetic", the units, pipeline and scheduling in
 "Core", scan, BIST and TAP in "Production test", the floorplan, clock tree
-and power grid in "Floorplan, clocks and power", and the test plan in
-"Verification".  The reference model in ``model/qrd_model.py`` is part of
+and power grid in "Floorplan, clocks and power", the test plan in
+"Verification", and the views and facts that chip integration needs in
+"Integration notes".  The reference model in ``model/qrd_model.py`` is part of
 the specification: the RTL equals it bit for bit.
 
 Operation

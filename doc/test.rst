@@ -7,8 +7,9 @@ chip's tester without functional traffic.  Scan uses the ``test_mode``,
 ``scan_en``, ``scan_in`` and ``scan_out`` ports and the core clock pin.  The
 memory BIST runs March C- at the functional clock rate and is started and
 read through an IEEE 1149.1 TAP that the chip daisy-chains.  Every clock
-gate, lockup latch, synchronizer and test clock mux sits behind a wrapper
-module, so the stitched netlist contains no unnamed test structure.
+gate, synchronizer and test clock mux sits behind a wrapper module, and the
+lockup latches that stitching adds carry names of their own, so the stitched
+netlist contains no unnamed test structure.
 
 Scan
 ----
@@ -48,8 +49,9 @@ does in use.
 Lockup latches
 --------------
 
-A lockup latch is the kit's DLLx1_ASAP7_75t_L, instantiated through
-``qrd_lockup_latch``.  It is inserted wherever a chain passes from one clock
+A lockup latch is the kit's DLLx1_ASAP7_75t_L.  The chains are stitched in
+the placed database, so the stitching script inserts each latch as a kit cell
+named ``scan_lockup_<chain>_<n>``.  It is inserted wherever a chain passes from one clock
 branch to another: between the core clock and the TCK branch, and between
 separately gated root branches of the core clock.  The latch is clocked by
 the branch of the flop that launches into it and is transparent while that

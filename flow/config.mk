@@ -8,7 +8,7 @@ VT_PLACE = LVT SLVT
 LIB_GROUPS = AO INVBUF OA SEQ SIMPLE
 MACROS = fakeregfile_64x64 fakeregfile_128x64
 CLOCK_PERIOD_PS = 941
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_speed.script
 ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
 ABC_LOAD_FF = 3.898
@@ -26,7 +26,7 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 # floorplan
 PLACE_SITE = asap7sc7p5t
 CORE_MARGIN = 2.16
-CORE_UTILIZATION = 0.54
+CORE_UTILIZATION = 0.56
 DIE_STEP = 1.62
 DIE_HEIGHT = 119.88
 
@@ -69,6 +69,14 @@ M9_RESISTANCE = 8.9e-3
 IR_ACTIVITY = 0.1
 MACRO_POWER_MW = fakeregfile_64x64 3.0 fakeregfile_128x64 4.0
 
+# scan: chains, stripes across each arm of the L, width of the band along the
+# left edge, stripe pitch inside a gated branch
+SCAN_CHAINS = 12
+SCAN_STRIPES = 12
+SCAN_EDGE_BAND = 6.0
+SCAN_GROUP_PITCH = 4.0
+SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+
 # placement
 FLOW_MODE = flow
 MIN_ROUTING_LAYER = M2
@@ -79,6 +87,34 @@ CELL_PAD = 0
 PORT_BUFFER = BUFx4_ASAP7_75t_L
 SETUP_MARGIN = 10
 REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,vt_swap
+
+# clock tree: the wire estimate for the tree, buffers, sink clusters; hold
+# repair margin and the kit's delay cells, freed only for hold repair
+CLOCK_WIRE_LAYER = M5
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 16
+CTS_CLUSTER_DIAMETER = 30
+# tap points: the macros' own clock buffer, its distance from the pin edge and
+# its first delay estimate; how far a tap may lie, the wire's delay and a
+# small penalty for length, both in ps per um, and the passes of measuring and
+# choosing again
+CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+CTS_MACRO_BUFFER_OFFSET = 3.0
+CTS_MACRO_DELAY = 75
+CTS_TAP_REACH = 90
+CTS_TAP_WIRE = 0.3
+CTS_TAP_PENALTY = 0.05
+CTS_TAP_PASSES = 3
+HOLD_MARGIN = 10
+HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# routing: capacity held back by layer for pin access and vias
+ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
+
+# fill
+FILL_CELLS = $(foreach vt,$(VT_PLACE),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+	$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
 
 # modes and their constraints
 MODES = func bist tap shift capture

@@ -3,6 +3,8 @@ load_views
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 
+source $::env(FLOW_DIR)/scan_swap.tcl
+
 # the L outline is a 2:1 die with the top-right third of the width and half of
 # the height notched out, and the core margin on every edge of the L
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

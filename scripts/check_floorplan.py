@@ -251,14 +251,7 @@ supply_low = [net.getName() for net in block.getNets() if net.getSigType() in ("
                           for swire in net.getSWires() for sbox in swire.getWires())]
 check(not supply_low, f"each supply has M9 straps ({supply_low})")
 
-# scan chains, once they are stitched
-stitched = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")
-            and bterm.getNet() is not None
-            and any(iterm.getMTerm().getName() == "SI" for iterm in bterm.getNet().getITerms())]
-if stitched:
-    check(False, "scan chains are stitched, and their balance is not checked here yet")
-else:
-    print("note  scan chains not stitched yet; chain balance is not judged")
+print("note  scan chains are judged by scripts/check_scan.py")
 
 print(f"{len(passes)} passed, {len(failures)} failed")
 sys.exit(1 if failures else 0)

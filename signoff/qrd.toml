@@ -82,3 +82,8 @@ reason = "fail data is held while the BIST state reads done, and the TAP capture
 mode = "func"
 sources.VDD = [["M9", 28.840, 28.940], ["M9", 28.840, 34.940], ["M9", 28.840, 40.940], ["M9", 36.840, 28.940], ["M9", 36.840, 34.940], ["M9", 36.840, 40.940], ["M9", 78.840, 78.940], ["M9", 78.840, 84.940], ["M9", 78.840, 90.940], ["M9", 86.840, 78.940], ["M9", 86.840, 84.940], ["M9", 86.840, 90.940], ["M9", 128.840, 28.940], ["M9", 128.840, 34.940], ["M9", 128.840, 40.940], ["M9", 136.840, 28.940], ["M9", 136.840, 34.940], ["M9", 136.840, 40.940], ["M9", 228.840, 28.940], ["M9", 228.840, 34.940], ["M9", 228.840, 40.940], ["M9", 236.840, 28.940], ["M9", 236.840, 34.940], ["M9", 236.840, 40.940]]
 sources.VSS = [["M9", 32.840, 78.940], ["M9", 32.840, 84.940], ["M9", 32.840, 90.940], ["M9", 40.840, 78.940], ["M9", 40.840, 84.940], ["M9", 40.840, 90.940], ["M9", 82.840, 28.940], ["M9", 82.840, 34.940], ["M9", 82.840, 40.940], ["M9", 90.840, 28.940], ["M9", 90.840, 34.940], ["M9", 90.840, 40.940], ["M9", 132.840, 78.940], ["M9", 132.840, 84.940], ["M9", 132.840, 90.940], ["M9", 140.840, 78.940], ["M9", 140.840, 84.940], ["M9", 140.840, 90.940], ["M9", 182.840, 28.940], ["M9", 182.840, 34.940], ["M9", 182.840, 40.940], ["M9", 190.840, 28.940], ["M9", 190.840, 34.940], ["M9", 190.840, 40.940]]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, placed where a chain passes between clock branches"

@@ -1,0 +1,42 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage $::env(BUILD_DIR)/4_1_cts.odb
+set ::clock_tree_built 1
+read_mode_sdc $::env(FLOW_MODE)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# capacity held back on each layer for the detailed router's pin access and vias
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/reports/congestion_5_1_grt.rpt
+
+# timing on the routed estimate, then antennas
+estimate_parasitics -global_routing
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(REPAIR_SEQUENCE)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_5_1_grt_repair.rpt
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+report_design_area
+save_stage 5_1_grt

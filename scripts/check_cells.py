@@ -1,0 +1,117 @@
+import os
+import re
+import sys
+import traceback
+
+import odb
+
+MAX_SLVT_SHARE = 0.25
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
+
+failures = []
+passes = []
+
+
+def check(condition, message):
+    print(("ok    " if condition else "FAIL  ") + message)
+    (passes if condition else failures).append(message)
+
+
+def finish():
+    print(f"{len(passes)} passed, {len(failures)} failed")
+    sys.exit(1 if failures else 0)
+
+
+def crashed(kind, value, trace):
+    traceback.print_exception(kind, value, trace)
+    check(False, f"check ran to its end ({kind.__name__}: {value})")
+    finish()
+
+
+sys.excepthook = crashed
+
+
+def flow_setting(name):
+    if name in os.environ:
+        return os.environ[name]
+    for line in open("flow/config.mk"):
+        match = re.match(rf"^{name}\s*=\s*(.*?)\s*$", line)
+        if match:
+            return match.group(1)
+    raise KeyError(f"{name} not set in flow/config.mk")
+
+
+database_path = sys.argv[1] if len(sys.argv) > 1 else ""
+if not os.path.isfile(database_path):
+    check(False, f"database {database_path or '(none given)'} exists")
+    finish()
+database = odb.read_db(odb.dbDatabase.create(), database_path)
+block = database.getChip().getBlock() if database and database.getChip() else None
+if block is None:
+    check(False, f"database {database_path} holds a block")
+    finish()
+dbu = block.getDbUnitsPerMicron()
+
+
+def area_um2(master):
+    return master.getWidth() / dbu * master.getHeight() / dbu
+
+
+def polygon_area_um2(points):
+    corners = [(point.getX() / dbu, point.getY() / dbu) for point in points]
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1)
+                   in zip(corners, corners[1:] + corners[:1]))) / 2
+
+
+# standard cells by threshold voltage, taps and fill aside
+macros = []
+physical = []
+cells = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        macros.append(inst)
+    elif master.getType() in PHYSICAL_TYPES:
+        physical.append(inst)
+    else:
+        cells.append(inst)
+check(bool(cells), f"{len(cells)} standard cells, {len(physical)} taps and fill, {len(macros)} macros")
+
+count = {}
+area = {}
+for inst in cells:
+    match = VT_SUFFIX.search(inst.getMaster().getName())
+    flavour = VT_NAMES[match.group(1)] if match else "other"
+    count[flavour] = count.get(flavour, 0) + 1
+    area[flavour] = area.get(flavour, 0.0) + area_um2(inst.getMaster())
+cell_area = sum(area.values())
+for flavour in sorted(count):
+    print(f"note  {flavour:5s} {count[flavour]:7d} cells {area[flavour]:10.1f} um2")
+unknown = [inst.getMaster().getName() for inst in cells if not VT_SUFFIX.search(inst.getMaster().getName())]
+check(not unknown, f"threshold voltage known for every standard cell ({len(unknown)} not"
+      f"{', e.g. ' + unknown[0] if unknown else ''})")
+slvt_count = count.get("SLVT", 0) / len(cells) if cells else 1.0
+slvt_area = area.get("SLVT", 0.0) / cell_area if cell_area else 1.0
+check(slvt_count <= MAX_SLVT_SHARE,
+      f"SLVT {count.get('SLVT', 0)} of {len(cells)} standard cells, {100 * slvt_count:.2f}% "
+      f"(at most {100 * MAX_SLVT_SHARE:.0f}%)")
+check(slvt_area <= MAX_SLVT_SHARE,
+      f"SLVT {area.get('SLVT', 0.0):.1f} of {cell_area:.1f} um2 of standard cells, "
+      f"{100 * slvt_area:.2f}% (at most {100 * MAX_SLVT_SHARE:.0f}%)")
+
+# utilization of the L's core
+core_area = polygon_area_um2(block.getCoreAreaPolygon().getPoints())
+macro_area = sum(area_um2(inst.getMaster()) for inst in macros)
+physical_area = sum(area_um2(inst.getMaster()) for inst in physical)
+limit = float(flow_setting("MAX_PLACED_UTILIZATION"))
+logic = (cell_area + macro_area) / core_area if core_area else 2.0
+full = (cell_area + macro_area + physical_area) / core_area if core_area else 2.0
+print(f"note  core of the L {core_area:.1f} um2, standard cells {cell_area:.1f} um2, "
+      f"macros {macro_area:.1f} um2, taps and fill {physical_area:.1f} um2")
+check(logic <= limit, f"utilization without taps and fill {100 * logic:.1f}% of the L's core "
+      f"(at most {100 * limit:.0f}%)")
+check(full <= 1.0, f"utilization with taps and fill {100 * full:.1f}% of the L's core (at most 100%)")
+
+finish()

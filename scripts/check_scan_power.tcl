@@ -1,0 +1,141 @@
+set passes 0
+set failures 0
+
+proc check {condition message} {
+  if {$condition} {
+    incr ::passes
+    puts "ok    $message"
+  } else {
+    incr ::failures
+    puts "FAIL  $message"
+  }
+}
+
+proc finish {} {
+  puts "$::passes passed, $::failures failed"
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+proc milliwatts {watts} {
+  return [format %.2f [expr {$watts * 1e3}]]
+}
+
+# Each mode is analysed by a tool of its own, because the tool keeps the
+# activities that it propagated in one mode once a global activity is set
+# for the next, which lowered the full-load figure by 2 mW.
+if {![info exists ::env(POWER_MODE)]} {
+  foreach name {ODB LIBS_TT PLATFORM_DIR MACRO_POWER_MW IR_ACTIVITY} {
+    if {![info exists ::env($name)]} {
+      check 0 "$name is set"
+      finish
+    }
+  }
+  set missing {}
+  foreach file [concat $::env(ODB) $::env(LIBS_TT) constraints/shift.sdc constraints/func.sdc constraints/ports.sdc] {
+    if {![file readable $file]} {
+      lappend missing $file
+    }
+  }
+  check [expr {![llength $missing]}] \
+    "database, Liberty and constraints readable[expr {[llength $missing] ? " ([llength $missing] not: [lrange $missing 0 2])" : ""}]"
+  if {[llength $missing]} {
+    finish
+  }
+
+  set threads [expr {[info exists ::env(POWER_THREADS)] ? $::env(POWER_THREADS) : 2}]
+  foreach mode {func shift} {
+    set ::env(POWER_MODE) $mode
+    set pipes($mode) [open "|openroad -exit -no_init -threads $threads [info script] 2>@1" r]
+  }
+  unset ::env(POWER_MODE)
+
+  foreach mode {func shift} {
+    set output [split [read $pipes($mode)] "\n"]
+    set status [catch {close $pipes($mode)}]
+    foreach line $output {
+      switch -regexp -matchvar match -- $line {
+        {^ok    (.*)} { check 1 [lindex $match 1] }
+        {^FAIL  (.*)} { check 0 [lindex $match 1] }
+        {^note  } { puts $line }
+        {^power (\S+)} { set power($mode) [lindex $match 1] }
+      }
+    }
+    check [expr {!$status && [info exists power($mode)]}] "$mode power analysed"
+    if {$status || ![info exists power($mode)]} {
+      puts [join [lrange $output end-8 end] "\n"]
+    }
+  }
+  if {[info exists power(func)] && [info exists power(shift)]} {
+    check [expr {$power(shift) > 0 && $power(shift) < $power(func)}] \
+      "scan-shift power [milliwatts $power(shift)] mW is below full-load power [milliwatts $power(func)] mW\
+       ([format %.0f [expr {100 * $power(shift) / $power(func)}]]%)"
+  }
+  finish
+}
+
+# typical corner, with the macros' views stripped of their internal power
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners tt
+foreach lib $::env(LIBS_TT) {
+  read_liberty -corner tt $lib
+}
+read_db $::env(ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc constraints/$::env(POWER_MODE).sdc
+read_sdc constraints/ports.sdc
+estimate_parasitics -placement
+
+# design_power gives internal, switching, leakage and total power for the
+# design, then the same for the sequential, combinational, clock, macro and
+# pad groups
+proc scene_power {} {
+  set power [sta::design_power [sta::cmd_scene]]
+  return [list [lindex $power 3] [lindex $power 19]]
+}
+
+if {$::env(POWER_MODE) eq "func"} {
+  set specified 0.0
+  set unknown {}
+  set macros [get_cells -filter "is_memory == 1"]
+  foreach macro $macros {
+    set master [get_property $macro ref_name]
+    if {[dict exists $::env(MACRO_POWER_MW) $master]} {
+      set specified [expr {$specified + [dict get $::env(MACRO_POWER_MW) $master] * 1e-3}]
+    } else {
+      lappend unknown $master
+    }
+  }
+  check [expr {[llength $macros] && ![llength $unknown]}] \
+    "specified power known for every macro ([llength $macros] macros, [milliwatts $specified] mW[expr {[llength $unknown] ? ", not for $unknown" : ""}])"
+
+  # no workload activity is read, so every net toggles at the flow's vectorless rate
+  set_power_activity -global -activity $::env(IR_ACTIVITY)
+  lassign [scene_power] total macro_power
+  set load [expr {$total - $macro_power + $specified}]
+  puts "note  full load: clk 941 ps and tck 20 ns at TT; vectorless, because no workload VCD or SAIF is read:\
+        every net toggles $::env(IR_ACTIVITY) times a clock period, without propagation"
+  puts "note  full load: logic [milliwatts [expr {$total - $macro_power}]] mW, macros at their specified\
+        [milliwatts $specified] mW, total [milliwatts $load] mW"
+  puts "power $load"
+  finish
+}
+
+# A 0101 pattern makes every flop and latch output toggle once a cycle, and
+# the logic behind them follows by propagation. The other inputs are held.
+set flops {}
+foreach cell [all_registers -cells] {
+  if {![get_property $cell is_memory]} {
+    lappend flops $cell
+  }
+}
+set flop_outputs [get_pins -of_objects $flops -filter "direction == output"]
+set_power_activity -input -density 0
+set_power_activity -input_ports [get_ports scan_in*] -activity 1 -duty 0.5
+set_power_activity -pins $flop_outputs -activity 1 -duty 0.5
+lassign [scene_power] shift macro_power
+puts "note  scan shift: clk 10 ns at TT, test_mode and scan_en high, so every clock gate is open;\
+      [llength $flop_outputs] flop and latch outputs and scan_in toggle once a cycle, other inputs held,\
+      logic by propagation"
+puts "note  scan shift: macros idle, [milliwatts $macro_power] mW of leakage from their views, total [milliwatts $shift] mW"
+puts "power $shift"
+finish
