@@ -138,6 +138,35 @@ Placement and repair read ``constraints/flow.sdc``, which holds
 ``test_mode`` at 0 and leaves ``scan_en`` free, so that shift paths are
 repaired too.
 
+Clock tree
+----------
+
+The tree is built by ``flow/cts.tcl`` from the clk pin at the middle of the
+bottom edge, with a BUFx12 root and BUFx4 and BUFx8 buffers, in clusters of
+at most 16 sinks within 30 um, and its wires estimated at M5's resistance,
+since the tree is routed on M4 and above.  The builder gives every sink that
+is not a register (the macros' clock pins, the four clock gates and the test
+clock mux) a short tree of its own, which on this block arrived up to 170 ps
+ahead of the registers' mean.  The flow therefore takes the macros' clock
+pins off the clk net before the tree is built, and afterwards
+``flow/clock_balance.tcl`` moves each clock gate, the mux and a BUFx8 for
+each macro's two clock pins to a net of the register tree:
+
+#. The delay below each moved pin is measured: from a gate's clock pin to
+   the mean arrival at its registers, from the TCK input of the mux to the
+   TAP's registers, and for a macro's buffer an estimate of 75 ps.
+#. The net is chosen whose arrival, plus 0.3 ps/um of wire to the pin and
+   the delay below, lies nearest the registers' mean arrival, within 90 um.
+#. The delay from that net down to the registers is measured again as it
+   stands, and the choice is repeated, three passes in all.
+
+The builder's branch for those pins then drives nothing and is removed.  The
+mux's clk input cannot be timed in the flow's mode, where ``test_mode`` is
+0, so its TCK side stands in for the delay that the TCK branch adds in test
+mode.  Port budgets count from the registers' mean arrival, so the
+constraints are read again once the tree is built, and setup and hold are
+then repaired at both corners, with the kit's HB delay cells freed for hold.
+
 Scan chains
 -----------
 

@@ -70,11 +70,13 @@ IR_ACTIVITY = 0.1
 MACRO_POWER_MW = fakeregfile_64x64 3.0 fakeregfile_128x64 4.0
 
 # scan: chains, stripes across each arm of the L, width of the band along the
-# left edge, stripe pitch inside a gated branch
+# left edge, stripe pitch inside a gated branch, and the hop beyond which a
+# splice is penalized
 SCAN_CHAINS = 12
 SCAN_STRIPES = 12
 SCAN_EDGE_BAND = 6.0
 SCAN_GROUP_PITCH = 4.0
+SCAN_LONG_HOP = 60
 SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
 # placement

@@ -14,6 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set stripes $::env(SCAN_STRIPES)
 set group_pitch $::env(SCAN_GROUP_PITCH)
+set long_hop $::env(SCAN_LONG_HOP)
 set band $::env(SCAN_EDGE_BAND)
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 
@@ -124,21 +125,26 @@ proc snake {members across along count low span first reverse} {
   return $order
 }
 
-# the loop with a snake spliced in where it adds the least wire
-proc splice {loop order} {
+# where a snake adds the least wire to the loop, a long new hop counting extra:
+# {position cost}
+proc splice_cost {loop order long} {
   set best 1e9
   set at 0
   set size [llength $loop]
+  set first [lindex $order 0]
+  set last [lindex $order end]
   for {set i 0} {$i < $size} {incr i} {
     set here [lindex $loop $i]
     set next [lindex $loop [expr {($i + 1) % $size}]]
-    set cost [expr {[distance $here [lindex $order 0]] + [distance [lindex $order end] $next] - [distance $here $next]}]
+    set in [distance $here $first]
+    set out [distance $last $next]
+    set cost [expr {$in + $out - [distance $here $next] + 10 * (max(0, $in - $long) + max(0, $out - $long))}]
     if {$cost < $best} {
       set best $cost
       set at $i
     }
   }
-  list [concat [lrange $loop 0 $at] $order [lrange $loop [expr {$at + 1}] end]] [lindex $loop $at 0]
+  list $at $best
 }
 
 proc span {members index} {
@@ -150,41 +156,43 @@ proc even_count {span pitch} {
   expr {max(2, 2 * round($span / $pitch / 2.0))}
 }
 
-# the macro row in columns, out along its upper half and back along its lower
-# half, so that it starts and ends beside each other at its left edge
-if {[llength $row]} {
-  lassign [span $row 1] left width
-  lassign [span $row 2] bottom height
-  set middle [expr {$bottom + $height / 2.0}]
-  set top_half {}
-  set bottom_half {}
-  foreach member $row {
-    if {[lindex $member 2] >= $middle} {
-      lappend top_half $member
-    } else {
-      lappend bottom_half $member
+# the macro row and each gated branch are snaked apart, in lanes either way
+# and of either parity, each lane order and starting end, and the snake that
+# adds the least wire, long hops inside it or at its ends counting extra, is
+# spliced into the loop. An odd number of lanes ends on
+# the far side, which lets a snake fill the gap that it leaves in the stripes
+proc splice_best {loop members pitch long} {
+  set best ""
+  foreach across {1 2} {
+    set along [expr {3 - $across}]
+    lassign [span $members $across] low width
+    set even [even_count $width $pitch]
+    foreach count [list $even [expr {$even + 1}]] {
+      foreach reverse {0 1} {
+        foreach first {up down} {
+          set order [snake $members $across $along $count $low $width $first $reverse]
+          lassign [splice_cost $loop $order $long] at cost
+          foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+            set cost [expr {$cost + 10 * max(0, [distance $a $b] - $long)}]
+          }
+          if {$best eq "" || $cost < [lindex $best 1]} {
+            set best [list $at $cost $order $count]
+          }
+        }
+      }
     }
   }
-  set count [even_count $width $group_pitch]
-  set order [concat [snake $top_half 1 2 $count $left $width up 0] [snake $bottom_half 1 2 $count $left $width down 1]]
-  lassign [splice $loop $order] loop after
-  puts [format "macro row: %d scan cells in %d columns, spliced in after %s" [llength $row] $count $after]
+  lassign $best at cost order count
+  list [concat [lrange $loop 0 $at] $order [lrange $loop [expr {$at + 1}] end]] [lindex $loop $at 0] $count
 }
 
-# each gated branch: an even number of stripes across its longer side, so the
-# snake ends one short side away from where it starts
+if {[llength $row]} {
+  lassign [splice_best $loop $row $group_pitch $long_hop] loop after count
+  puts [format "macro row: %d scan cells in %d lanes, spliced in after %s" [llength $row] $count $after]
+}
 dict for {branch members} $groups {
-  lassign [span $members 1] left width
-  lassign [span $members 2] bottom height
-  if {$height > $width} {
-    set order [snake $members 1 2 [even_count $width $group_pitch] $left $width up 0]
-    set count [even_count $width $group_pitch]
-  } else {
-    set order [snake $members 2 1 [even_count $height $group_pitch] $bottom $height up 0]
-    set count [even_count $height $group_pitch]
-  }
-  lassign [splice $loop $order] loop after
-  puts [format "%s: %d scan cells in %d stripes, spliced in after %s" $branch [llength $members] $count $after]
+  lassign [splice_best $loop $members $group_pitch $long_hop] loop after count
+  puts [format "%s: %d scan cells in %d lanes, spliced in after %s" $branch [llength $members] $count $after]
 }
 
 # open the loop at the cell nearest the TDO flop
