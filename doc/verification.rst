@@ -300,7 +300,102 @@ The ``bist_fault`` run relies on the fault plusargs of the project's own
 macro models, so a netlist simulation must use those models.  Stuck-at
 and inversion coupling faults are left to the BIST testbench of
 "Production test".  Scan is exercised by its own shift
-simulation, and the bench holds ``test_mode`` and ``scan_en`` low.
+simulation (see "Netlist simulations"), and the bench holds ``test_mode``
+and ``scan_en`` low.
+
+Coverage
+--------
+
+The coverage check (``signoff run --only coverage``) counts the twelve runs
+together on the RTL and is part of ``make ci``.  On commit ``4dadaf6`` it
+reached 99.8% of lines (1,053 of 1,055) and 99.4% of branches (476 of 479)
+against a bar of 90%.  Two of the branches not reached are in the BIST
+status register, which steps its Gray-coded state through running when the
+sequencer goes from waiting straight to done, and back to waiting when the
+sequencer leaves running other than for done; the sequencer never does
+either in a run.  The third is the test-mode side of the reset
+synchronizer's bypass, which the bench never selects.
+
+Netlist simulations
+-------------------
+
+Three simulations of the project's own run on a netlist given as their
+argument, on the final netlist in ``make signoff``.  Each builds its cell
+models from the kit's Liberty functions (``sim/cell_models.py``) with the
+clock gate, lockup latch and test clock mux cells of ``sim/`` and the macro
+models, and each fails when it cannot build or run.
+
+=====================  ==========================================================
+Script                 What it checks
+=====================  ==========================================================
+``tests/scan/``        With ``test_mode`` and ``scan_en`` high and the clock at
+``scan_sim.py``        10 ns, a separate random stream enters each of the 12
+                       ``scan_in`` ports.  Each chain's length and inversion
+                       parity are found by search and must equal the stitcher's
+                       report, a 0011 flush must come out right, and every scan
+                       flop of the netlist must be on a chain.  ``scan_out`` is
+                       sampled 1 ns before each rising and each falling edge,
+                       which tells the chain that ends on the falling-edge TDO
+                       flop (N stages and N + 1 inversions, changing at the
+                       falling edge) as N + 0.5.
+``tests/reset/``       Icarus, in four states, from flops at X.  Every input is
+``reset_sim.sh``       driven, both resets are held for their minimum and
+                       released together, and every control output (the ready
+                       and valid ports, ``rrow_last``, ``rot_last`` and
+                       ``tap_tdo``) must be known from then on, with ready and
+                       valid low while the core is in reset.
+``tests/bist/``        The clean macros, a stuck-at 0 and a stuck-at 1 fault,
+``top_sim.sh``         and an inversion and an idempotent coupling fault, each
+                       in a different macro.  BIST is started through the TAP
+                       pins, and MBIST_STATUS must report the injected macro and
+                       address.  The BIST length is measured at the port as the
+                       core cycles with ``op_ready`` low and must be within
+                       3,000.
+=====================  ==========================================================
+
+Each was seen to fail on a bad input: the scan simulation on a netlist with
+one scan input moved to the previous cell's net (chain 3 read 667 stages
+against 668, one flop off every chain), the reset simulation on the first
+netlists, where ``rrow_last`` and ``rot_last`` came from unreset storage,
+and the BIST simulation on a netlist whose matrix 3 collar compare was
+tied off, where the stuck-at fault went unreported.
+
+Database checks
+---------------
+
+Three scripts read the placed or final database.  Each prints one line for
+each item and fails when the database, a view or a report section is
+missing.
+
+=============================  ===================================================
+Script                         What it checks
+=============================  ===================================================
+``scripts/check_scan.py``      Traces the 12 chains through the database from each
+                               ``scan_in`` port to its ``scan_out`` port: lengths
+                               within 8 stages (the TDO flop counting 0.5), every
+                               sequential cell on exactly one chain except the four
+                               reset synchronizer flops, no hop over 80 um except
+                               across the notch, every scan enable on ``scan_en``,
+                               and a lockup latch exactly where consecutive stages
+                               sit on different clock branches, clocked by the
+                               launching branch.
+``scripts/check_cells.py``     The SLVT share of the standard cells, by count and by
+                               area, at most 25%, and the utilization of the L's
+                               core with and without taps and fill.
+``scripts/``                   Scan-shift power (10 ns, every scan flop toggling
+``check_scan_power.tcl``       each cycle) against full-load power at 941 ps, at
+                               TT, each in an OpenROAD session of its own; the
+                               check passes when shift is below full load.
+=============================  ===================================================
+
+The chain check failed as it should on the placed database before
+stitching, on copies with one scan input reconnected, one cell moved by
+100 um, a lockup removed and an extra lockup added, and on a copy whose
+lockup was clocked by the capturing branch.  The cell check failed on a copy
+with every third cell swapped to SLVT (33.2%), and the power check with the
+macros' power set to zero.  The full-load power has no workload activity
+here: it uses the flow's vectorless activity of 0.1 on every net, and
+states so in its output.
 
 Mutants
 -------

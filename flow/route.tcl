@@ -9,6 +9,5 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(BUILD_DIR)/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(BUILD_DIR)/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 save_stage 5_2_route
