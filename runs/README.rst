@@ -60,4 +60,56 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 74,306
      - 9,358
 
-The records are ``synth-trial.rst`` and ``place-trial.rst``.
+   * - ``scan-trial`` (stripes alone)
+     - flow before ``67e9f7d``
+     - global placement, stitched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 332 lockups
+     - 
+   * - ``scan-trial`` (scan_en timed at 941 ps)
+     - flow before ``67e9f7d``
+     - detailed placement, stopped
+     - -1,288.8 (SE pins)
+     - -3,357,858
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-trial`` (builder alone)
+     - flow before ``67e9f7d``
+     - clock tree
+     - 0
+     - 0
+     - 0 (1,748 hold buffers)
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-trial`` (own taps)
+     - ``67e9f7d``
+     - clock tree
+     - 0
+     - 0
+     - 0 (75 hold buffers)
+     - 
+     - 
+     - 
+     - 
+   * - ``route-trial``
+     - ``67e9f7d``
+     - detailed route, stopped in the second iteration
+     - 0 (global route)
+     - 0
+     - 0
+     - 0
+     - 19,612 after the first iteration
+     - 
+     - 13,030
+
+The records are ``synth-trial.rst``, ``place-trial.rst``,
+``scan-trial.rst``, ``cts-trial.rst`` and ``route-trial.rst``.

@@ -44,7 +44,7 @@ Each pin to its own tap
 
 ``flow/clock_balance.tcl`` now moves each gate, the mux's clk input and a
 BUFx8 for each macro to its own tap, chosen over three measured passes.  On
-the placement of commit ``dc4978e``'s parent:
+the placement of the flow of commit ``67e9f7d`` (RTL of ``4dadaf6``):
 
 ::
 

@@ -2,7 +2,7 @@ Scan stitching trials
 =====================
 
 Three runs of the global-placement stage with the chains stitched in it,
-on the netlist of commit ``38c7272``'s parent (8,017 flops, 73,314 cells),
+on the RTL of commit ``baa7d3a`` (8,017 flops, 73,314 cells),
 decided how the chains are ordered and how ``scan_en`` is constrained in
 the flow.
 
@@ -73,3 +73,24 @@ enables was timed at 941 ps, and placement repair started at:
 shift and capture modes time it, so the flow's constraints now leave it out
 of setup with a false path from the port.  Its hold stays, so that its
 buffer tree is repaired for hold like the scan inputs.
+
+Splices of either parity
+------------------------
+
+On the netlist of commit ``4dadaf6`` the one-way snakes left hops of 73.3
+and 80.0 um: the stripes jumped the gap that the parameter queue's gated
+branch leaves along the bottom edge, and the macro row's lanes ran across
+the macros.  Each snake now tries lanes either way, of either parity and
+from either end, and long hops inside a snake or at its ends cost extra.
+The release run's stitching (flow of commit ``dc4978e``) gave:
+
+::
+
+   macro row: 826 scan cells in 23 lanes, spliced in after u_lane_math.g_product\[6\].u_mult.sum\[21\]$_DFF_P_
+   scan chain  6:  671.0 stages,  1 lockup latches, longest hop  73.3 um
+   scan chain 11:  671.5 stages,  5 lockup latches, longest hop  57.5 um
+
+The macro row no longer crosses the macros.  The 73.3 um hop is one of the
+three gaps of the parameter queue's branch, which a single splice cannot
+fill all of; it stays under the 80 um limit, and the chain check measures it
+again on the final database.

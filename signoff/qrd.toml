@@ -87,3 +87,8 @@ sources.VSS = [["M9", 32.840, 78.940], ["M9", 32.840, 84.940], ["M9", 32.840, 90
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, placed where a chain passes between clock branches"
+
+[[allow]]
+what = "unread_input"
+names = ["op_code[4]", "op_code[5]", "op_code[6]", "op_code[7]", "op_code[8]", "op_code[9]", "op_code[10]", "op_code[11]"]
+reason = "bits 11:4 of a decoded op are reserved and ignored (QRD slot interface, Decoded ops)"
