@@ -90,10 +90,13 @@ core_area = (width - 2 * margin) * (height - 2 * margin) - width * height / 6
 instances = list(block.getInsts())
 macros = [inst for inst in instances if inst.getMaster().isBlock()]
 cells = [inst for inst in instances if not inst.getMaster().isBlock()]
-used = sum(area_um2(inst.getMaster()) for inst in instances)
+# fill and decap cells only take up free sites, so the final database is
+# judged without them
+filling = [inst for inst in instances if re.match(r"(FILLER|DECAP)", inst.getMaster().getName())]
+used = sum(area_um2(inst.getMaster()) for inst in instances) - sum(area_um2(inst.getMaster()) for inst in filling)
 utilization = used / core_area
 check(utilization <= float(settings["MAX_PLACED_UTILIZATION"]),
-      f"placed utilization {100 * utilization:.1f}% of the L's core "
+      f"placed utilization {100 * utilization:.1f}% of the L's core without {len(filling)} fill and decap cells "
       f"(at most {100 * float(settings['MAX_PLACED_UTILIZATION']):.0f}%)")
 if start_path:
     start = load(start_path)

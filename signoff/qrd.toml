@@ -76,6 +76,13 @@ from = ["u_mbist.bist_status", "u_mbist.first_valid", "u_matrix[*].u_ram.bist_fa
 to = ["u_tap.dr_shift"]
 reason = "fail data is held while the BIST state reads done, and the TAP captures it only once the synchronized state shows done"
 
+[[crossing]]
+scheme = "other"
+from = ["u_tap.tdo"]
+to = ["scan_out"]
+modes = ["func", "bist", "tap"]
+reason = "the TDO flop ends a scan chain, so it also drives scan_out[11]; that port carries scan data only in test mode, where the TAP runs on clk, and is unused in the other modes"
+
 # feed points: six on the M9 straps of each net under every 16 um bump pad,
 # bumps at a 50 um pitch aligned to the inside corner (doc, "Power grid")
 [power]
