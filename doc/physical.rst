@@ -236,7 +236,8 @@ VSS    (34.84, 84.94), (84.84, 34.94), (134.84, 84.94), (184.84, 34.94)
 =====  ====================================================================
 
 Each bump feeds the grid through the M9 straps of its net under its 16 um
-pad; the sign-off configuration lists six points on them for each bump.
+pad; the sign-off configuration lists three points on the strap of the
+bump's net in the pair centred under it.
 The specification allows 3% of static drop at 1.25 times the larger of the
 full-load and scan-shift power, which is 2.4% (16.8 mV at 0.70 V) at the
 power itself.  The macros count with the specification's 3 mW for each

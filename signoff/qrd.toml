@@ -83,12 +83,13 @@ to = ["scan_out"]
 modes = ["func", "bist", "tap"]
 reason = "the TDO flop ends a scan chain, so it also drives scan_out[11]; that port carries scan data only in test mode, where the TAP runs on clk, and is unused in the other modes"
 
-# feed points: six on the M9 straps of each net under every 16 um bump pad,
+# feed points: three on the M9 strap of the bump's net in the pair centred
+# under each 16 um bump pad (VDD 2 um left of the centre, VSS 2 um right),
 # bumps at a 50 um pitch aligned to the inside corner (doc, "Power grid")
 [power]
 mode = "func"
-sources.VDD = [["M9", 28.840, 28.940], ["M9", 28.840, 34.940], ["M9", 28.840, 40.940], ["M9", 36.840, 28.940], ["M9", 36.840, 34.940], ["M9", 36.840, 40.940], ["M9", 78.840, 78.940], ["M9", 78.840, 84.940], ["M9", 78.840, 90.940], ["M9", 86.840, 78.940], ["M9", 86.840, 84.940], ["M9", 86.840, 90.940], ["M9", 128.840, 28.940], ["M9", 128.840, 34.940], ["M9", 128.840, 40.940], ["M9", 136.840, 28.940], ["M9", 136.840, 34.940], ["M9", 136.840, 40.940], ["M9", 228.840, 28.940], ["M9", 228.840, 34.940], ["M9", 228.840, 40.940], ["M9", 236.840, 28.940], ["M9", 236.840, 34.940], ["M9", 236.840, 40.940]]
-sources.VSS = [["M9", 32.840, 78.940], ["M9", 32.840, 84.940], ["M9", 32.840, 90.940], ["M9", 40.840, 78.940], ["M9", 40.840, 84.940], ["M9", 40.840, 90.940], ["M9", 82.840, 28.940], ["M9", 82.840, 34.940], ["M9", 82.840, 40.940], ["M9", 90.840, 28.940], ["M9", 90.840, 34.940], ["M9", 90.840, 40.940], ["M9", 132.840, 78.940], ["M9", 132.840, 84.940], ["M9", 132.840, 90.940], ["M9", 140.840, 78.940], ["M9", 140.840, 84.940], ["M9", 140.840, 90.940], ["M9", 182.840, 28.940], ["M9", 182.840, 34.940], ["M9", 182.840, 40.940], ["M9", 190.840, 28.940], ["M9", 190.840, 34.940], ["M9", 190.840, 40.940]]
+sources.VDD = [["M9", 32.840, 28.940], ["M9", 32.840, 34.940], ["M9", 32.840, 40.940], ["M9", 82.840, 78.940], ["M9", 82.840, 84.940], ["M9", 82.840, 90.940], ["M9", 132.840, 28.940], ["M9", 132.840, 34.940], ["M9", 132.840, 40.940], ["M9", 232.840, 28.940], ["M9", 232.840, 34.940], ["M9", 232.840, 40.940]]
+sources.VSS = [["M9", 36.840, 78.940], ["M9", 36.840, 84.940], ["M9", 36.840, 90.940], ["M9", 86.840, 28.940], ["M9", 86.840, 34.940], ["M9", 86.840, 40.940], ["M9", 136.840, 78.940], ["M9", 136.840, 84.940], ["M9", 136.840, 90.940], ["M9", 186.840, 28.940], ["M9", 186.840, 34.940], ["M9", 186.840, 40.940]]
 
 [[allow]]
 what = "latch"
