@@ -120,7 +120,7 @@ $(eval $(call stage,cts,$(BUILD)/3_2_place.odb,$(SDC_FILES_FLOW) flow/clock_bala
 GRT_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENT
 $(eval $(call stage,grt,$(BUILD)/4_1_cts.odb,$(SDC_FILES_FLOW),5_1_grt,$(GRT_SETTINGS)))
 $(eval $(call stage,route,$(BUILD)/5_1_grt.odb,,5_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER))
-$(eval $(call stage,eco,$(BUILD)/5_2_route.odb,$(SDC_FILES_CAPTURE),5_3_eco,ECO_MODE HOLD_MARGIN HOLD_CELLS DONT_USE_CELLS))
+$(eval $(call stage,eco,$(BUILD)/5_2_route.odb,$(SDC_FILES_CAPTURE),5_3_eco,ECO_MODE HOLD_MARGIN HOLD_CELLS DONT_USE_CELLS CLOCK_WIRE_LAYER))
 $(eval $(call stage,final,$(BUILD)/5_3_eco.odb,,6_final,FILL_CELLS))
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;

@@ -12,8 +12,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 set masters {}
@@ -24,7 +23,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# repair reads the global route's parasitics: it does not take extracted ones
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
