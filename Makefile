@@ -33,7 +33,7 @@ export SCAN_CHAINS SCAN_STRIPES SCAN_EDGE_BAND SCAN_GROUP_PITCH SCAN_LONG_HOP SC
 export FLOW_MODE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD
 export CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN HOLD_CELLS
 export CTS_MACRO_BUFFER CTS_MACRO_BUFFER_OFFSET CTS_MACRO_DELAY CTS_TAP_REACH CTS_TAP_WIRE CTS_TAP_PENALTY CTS_TAP_PASSES
-export ROUTING_ADJUSTMENT FILL_CELLS ECO_MODE
+export ROUTING_ADJUSTMENT FILL_CELLS
 export PORT_BUFFER SETUP_MARGIN REPAIR_SEQUENCE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 export SDC_FILES_FLOW := $(call mode_sdc,flow)
 $(foreach mode,$(MODES),$(eval export SDC_FILES_$(shell echo $(mode) | tr a-z A-Z) := $(call mode_sdc,$(mode))))
@@ -46,7 +46,7 @@ OPENROAD := $(PIN) openroad -exit -no_init -threads $(THREADS)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -1)
 STAGE_COMMON := flow/common.tcl "$(OPENROAD_VERSION)" "$(LEF_FILES)" "$(LIBS_SS)" "$(LIBS_FF)"
 
-.PHONY: all synth floorplan place cts grt route eco final reports macro-views clean FORCE
+.PHONY: all synth floorplan place cts grt route final reports macro-views clean FORCE
 .DELETE_ON_ERROR:
 all: place reports
 
@@ -120,8 +120,7 @@ $(eval $(call stage,cts,$(BUILD)/3_2_place.odb,$(SDC_FILES_FLOW) flow/clock_bala
 GRT_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENT
 $(eval $(call stage,grt,$(BUILD)/4_1_cts.odb,$(SDC_FILES_FLOW),5_1_grt,$(GRT_SETTINGS)))
 $(eval $(call stage,route,$(BUILD)/5_1_grt.odb,,5_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER))
-$(eval $(call stage,eco,$(BUILD)/5_2_route.odb,$(SDC_FILES_CAPTURE),5_3_eco,ECO_MODE HOLD_MARGIN HOLD_CELLS DONT_USE_CELLS CLOCK_WIRE_LAYER))
-$(eval $(call stage,final,$(BUILD)/5_3_eco.odb,,6_final,FILL_CELLS))
+$(eval $(call stage,final,$(BUILD)/5_2_route.odb,,6_final,FILL_CELLS))
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
 
@@ -143,7 +142,6 @@ place: $(BUILD)/3_2_place.odb
 cts: $(BUILD)/4_1_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # timing by mode at placement; a constraint that matches nothing fails too

@@ -114,9 +114,6 @@ HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67
 # routing: capacity held back by layer for pin access and vias
 ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
 
-# repair on the routed database, in the mode whose hold the flow's mode cannot see
-ECO_MODE = capture
-
 # fill
 FILL_CELLS = $(foreach vt,$(VT_PLACE),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
 	$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
