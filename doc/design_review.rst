@@ -193,35 +193,39 @@ Second reading
 Status
 ------
 
-The bench figures are from the sign-off bench check on commit
-``1757960``, and the flow figures from the run ``place-trial`` in
-``runs/``.
+The figures are from the release run of ``runs/`` (``make signoff`` from a
+clean checkout, RTL of commit ``4dadaf6``, verdict SIGNOFF FAIL with every
+miss in ``signoff/pending``).
 
 ======  ==================================================================
 Id      Status
 ======  ==================================================================
-R1      workload run passes at 369 cycles per matrix; the pass count
-        assertion never fired in the twelve runs
+R1      workload run passes at 369 cycles per matrix on the RTL and on the
+        final netlist; the pass count assertion never fired
 R2      workload run passes; the assertion that only the lane reads the
         pivot macro never fired
 R3      model tests and the corners run pass (Re(s) reads 0x7FFF)
-R4      errors run passes; the op and operand budgets are met at
-        placement with ideal clocks, sign-off timing not run yet
-R5      reset runs pass; the four-state reset simulation is not written
-        yet
+R4      errors run passes; the op and operand budgets are met at every
+        corner of the routed block (setup +12.2 ps at SS in func)
+R5      reset runs pass; the four-state reset simulation passes on the
+        final netlist after ``rrow_last`` and ``rot_last`` got a reset
 R6      config run passes
 R7      closed by the synthesis record: the count stays 56 to 61% over the
         plan at every SLOTS, and the plan's size is corrected
-R8      placement is legal with the macros as planned; global routing not
-        run yet
-R9      1.84% (VDD) and 1.97% (VSS) at placement from a vectorless
-        estimate; sign-off ir and the scan-shift power script not run yet
+R8      global route without overflow (28.7% of the capacity) and
+        detailed route with 0 violations around the planned macros
+R9      open: sign-off ir at the workload's power gives 3.40% (VDD) and
+        2.75% (VSS) against 2.4%; scan-shift power 35.6 mW is below
+        full load
 M1-M5   pass in the bench runs named above
 M6      tap run passes (status captured at every TCK cycle)
 M7      reset_cross run passes
-M8      open: scan is not stitched yet
-M9      met at placement with ideal clocks, sign-off timing not run yet
-M10     the floorplan check passes on the placed database
-S1      reset runs pass; sign-off timing of the reset paths not run yet
+M8      12 chains of 671 to 672 stages, longest hop 73.3 um, 9 lockup
+        latches; the shift simulation passes on all chains
+M9      the ``opnd_*`` budgets are met at every corner of the routed
+        block, whose worst setup slack in func is +12.2 ps at SS
+M10     the floorplan check passes on the final database (58.1% of the
+        L used, fill aside)
+S1      reset runs pass; the reset paths meet their bounds at sign-off
 S2      pass count assertion never fired; workload run passes
 ======  ==================================================================

@@ -274,3 +274,44 @@ shows the size of that work.  The cell count is half again the plan's,
 because the parameter unit (30,974 cells) and the rotation lane (16,430)
 each came out near twice their estimate.  The drop rests on the vectorless
 activity; the workload's activity will replace it.
+
+Results of the release run
+--------------------------
+
+The figures come from the release run in ``runs/``: one ``make signoff``
+from a clean checkout, with extracted parasitics and propagated clocks, 5%
+derates, at SS and FF (and TT where the specification asks for it).  Paths
+through the register files rest on their typical-only views.
+
+=================================  =================  ======================
+Figure                             Target             Release run
+=================================  =================  ======================
+cells after synthesis              about 46,000       73,124
+placed cells, fill aside           about 48,000       76,074
+utilization of the L's core        70% at most        57.6% placed
+SLVT share of the cells            25% at most        0.58%
+setup WNS, func/bist/tap at SS     0 ps               +12.2 ps
+setup WNS, shift/capture at SS     0 ps               +464.7 ps
+hold WNS, func/bist/tap at FF      0 ps               +3.5 ps
+hold WNS, shift/capture at FF      0 ps               -11.5 ps (one path)
+clock-pin slew at TT               60 ps              30 ps
+port registers from the mean       47 ps              32 ps at SS
+global-route overflow              0                  0
+detailed-route violations          0                  0
+power at TT on the workload                           70.2 mW (36.6 macros)
+scan-shift power at TT             below full load    35.6 mW
+static drop VDD / VSS              2.4%               3.40% / 2.75%
+=================================  =================  ======================
+
+The drop was measured by ``signoff run --only power,ir`` on the release
+database after the feed points were moved onto the straps.  It is worst
+along the top macro row, about 30 um beyond the bump row at y = 84.94 um,
+so the grid there needs more metal than the uniform M8 and M9 straps give.
+
+The one hold miss is the TAP's request into the core's synchronizer in the
+scan modes, where the TAP runs on clk behind the test clock mux and the
+path is an ordinary one.  The flow repairs hold in its own mode, where the
+same path is a crossing from TCK, so it never sees this one.  The
+clock-tree balancing places the mux's clk input so that the TCK branch
+arrives within 16 ps of the core's mean in test mode, which left 11.5 ps to
+repair on the routed database.

@@ -111,5 +111,19 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 
      - 13,030
 
+   * - ``release`` (make signoff, clean checkout)
+     - ``557bd67`` (flow), ``4dadaf6`` (RTL)
+     - GDS and signoff: FAIL
+     - +12.2 (func, SS)
+     - 0
+     - -11.5 (shift, capture at FF); +3.5 (func, FF)
+     - 0
+     - 0 routed, 0 judged by the deck
+     - 76,074
+     - 10,236
+
 The records are ``synth-trial.rst``, ``place-trial.rst``,
-``scan-trial.rst``, ``cts-trial.rst`` and ``route-trial.rst``.
+``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst`` and
+``release.rst``; ``release.png`` is the final layout.  ``signoff.csv``
+holds the release run's main figures as ``signoff run --record`` wrote
+them, and sign-off's record check compares later runs with it.

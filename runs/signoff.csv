@@ -1,0 +1,19 @@
+name,figure,value
+qrd,bench_bist_cycles,2565
+qrd,bench_cycles_per_matrix,369
+qrd,bench_loop_cycles,20
+qrd,bench_steady_end_ns,15135
+qrd,bench_steady_start_ns,6802
+qrd,cell_area_um2,10236.3
+qrd,core_area_um2,27207.4
+qrd,die_area_um2,28742.4
+qrd,excepted_endpoints,2500
+qrd,exceptions,18
+qrd,hold_slack_ns,-0.011488
+qrd,max_delays_ns,10.941
+qrd,period_ns,0.941
+qrd,power_mw,70.1904
+qrd,setup_slack_ns,0.012156
+qrd,synth_cells,73138
+qrd,timed_endpoints,86708
+qrd,wire_length_um,473077

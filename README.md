@@ -10,90 +10,114 @@ macro and a 256-entry parameter queue in two 128x64 macros.  The block is
 one flat level in ASAP7 at 1.0625 GHz (941 ps at SS), with full scan,
 March C- memory BIST on all 11 macros and an IEEE 1149.1-style TAP.
 
-![placed layout](runs/place-trial.png)
+![routed layout](runs/release.png)
 
-The picture is the placed database of the trial run (cells coloured by
+The picture is the final database of the release run (cells coloured by
 unit, macros grey): the L-shaped die with the register file's notch at
 the top right, the matrix macros in mirrored pairs wrapping the inside
 corner, and the parameter macros on the bottom edge.
 
 ## Targets and results
 
-The block is **not signed off**: it has been taken through global and
-detailed placement only, and no full `signoff run` has been made.  The flow figures are from the run place-trial on
-commit `a0d924e` (RTL of `1757960`), the bench figures from `signoff
-run --only design,bench,mutants` on commit `1757960`; the run records are
-in `runs/`.
+The block is **not signed off**.  The figures below are from the release
+run: one `make signoff` from a clean checkout to GDS and through `signoff`
+in all five modes, with every flow, constraint and RTL file equal to those
+of commit `557bd67` (record `runs/release.rst`).  Its verdict is **SIGNOFF
+FAIL**: 23 checks pass, and slack (one hold endpoint in the scan modes),
+electrical (24 slew pins), sdc (TAP budgets in the scan modes), rtl (proof
+of 237 registers) and ir fail.  In the run itself ir could not start,
+because its feed points lay off the M9 straps; `signoff run --only
+power,ir` on the same database, with the points moved onto the straps,
+measures 3.40% against 2.4%.  Each miss has its row in `signoff/pending`.
+The RTL is frozen at commit `4dadaf6`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | setup WNS 0 ps in func, bist and tap at placement, ideal clocks (worst endpoint +9 ps) | place-trial |
-| Hold | no negative slack at SS and FF | -16 ps before the clock tree, no hold repair yet | place-trial |
-| Scan shift and capture | 10 ns | setup WNS 0 ps at placement | place-trial |
-| Throughput | at most 400 cycles per matrix | 369 (24 back-to-back matrices) | bench workload, `1757960` |
-| Rotation loop | at most 20 cycles | 20 | bench workload, `1757960` |
-| Size | about 48,000 placed instances | 78,698 placed (74,306 cells, 4,381 taps, 11 macros); 73,370 cells at synthesis | place-trial |
-| Macros | 11 | 11 (`SLOTS` = 8) | place-trial |
-| Starting utilization | 54% of the L | 53.3% at the floorplan, 54.2% placed | place-trial |
-| Outline | 2:1, top-right third by half notched | 239.76 x 119.88 um die, 79.92 x 59.94 um notch | place-trial |
-| SLVT share | at most 25% of cells | 0.09% (69 cells) | place-trial |
-| Static IR drop | at most 2.4% at the workload's power | 1.84% VDD, 1.97% VSS (estimate: vectorless 0.1 activity, 54.7 mW at TT) | place-trial |
-| BIST time | within 3,000 core cycles | 2,565 | bench tap, `1757960` |
-| BIST fault report | macro and address of an injected fault | three coupling faults reported as specified (RTL) | bench bist_fault, `1757960` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants, `1757960` |
-| Scan | 12 chains within 8 flops | not stitched yet | |
-| Routing, DRC, LVS | clean | not run yet | |
+| Clock | 941 ps at SS, 0.63 V, 100 C, with OCV | setup +12.2 ps at SS in func, bist and tap; +464.7 ps in shift and capture at 10 ns | release |
+| Hold | no negative slack at SS and FF | +3.5 ps at FF in func, bist and tap; **-11.5 ps** at FF in shift and capture on one endpoint (TAP request into the core) | release |
+| Scan | 12 chains within 8 flops, no hop over 80 um but across the notch | 12 chains of 671 to 672 stages, the TDO chain 671.5; longest hop 73.3 um; 9 lockup latches; shift simulation passes on all 12 | release |
+| Throughput | at most 400 cycles per matrix | 369 | release (bench) |
+| Rotation loop | at most 20 cycles | 20 | release (bench) |
+| BIST time | within 3,000 core cycles | 2,565 on the final netlist | release (own BIST simulation) |
+| BIST fault report | macro and address of an injected fault | stuck-at 0 and 1, CFin and CFid each reported with their macro and address on the final netlist | release |
+| Size | about 48,000 placed instances | **76,074 cells** placed (73,124 at synthesis), 11 macros, 86,994 fill and decap cells | release |
+| Utilization of the L | at most 70% placed | 55.7% at the floorplan, 57.6% placed (taps and fill aside) | release |
+| Outline | 2:1, top-right third by half notched | 239.76 x 119.88 um die, 79.92 x 59.94 um notch | release |
+| SLVT share | at most 25% of cells | 0.58% (443 cells) | release |
+| Clock-pin slew | at most 60 ps at TT | 30 ps | release |
+| Port registers from the mean arrival | 5% of the period (47 ps) | 32 ps at SS | release |
+| Routing | M1 to M7, no overflow, clean | no overflow at global route; 0 violations after detailed route, nothing above M7 | release |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 judged violations; 0 shorts, 0 opens (traced) | release |
+| Static IR drop | at most 2.4% at the workload's power | **3.40% VDD, 2.75% VSS**, worst at the top macro row, at 70.2 mW | release (`--only power,ir`) |
+| Power | | 70.2 mW at TT on the workload, 36.6 mW of it the macros; scan shift 35.6 mW | release |
+| Electrical | Liberty's slew and capacitance | **24 pins over 320 ps at SS** (worst 359 ps) | release |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | release |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (`doc/specification.rst` and its chapters "QRD slot
-  interface", "Arithmetic", "Core", "Production test", "Floorplan, clocks
-  and power" and "Verification"), and the design review table
-  (`doc/design_review.rst`) with the status of every finding.
-- The bit-exact reference model and its tests, including the numeric
-  corners of the review.
-- The full RTL at `SLOTS` = 8, and the self-checking testbench, whose
-  twelve runs pass under `signoff` (lock, design, bench and mutants).
-- Constraints for the five modes, the flow through detailed placement on
-  the L-shaped floorplan, the floorplan check, and `make ci`.
+- The specification (`doc/specification.rst` and its chapters, with the
+  integration notes) and the design review table (`doc/design_review.rst`).
+- The bit-exact reference model, the full RTL at `SLOTS` = 8 and the
+  self-checking testbench; coverage and mutants pass and run in CI.
+- **RTL freeze** at commit `4dadaf6`.  The last two changes each came from a
+  report or a test: reset on `rrow_last` and `rot_last` (the four-state
+  reset simulation found them unknown) and the split s-sum adder of the
+  parameter unit (a -86.6 ps placement path).  Any later RTL change needs a
+  reason from a report, a review finding or a failing test.
+- Scan: flops swapped to scan flops before placement and stitched in 12
+  chains by placement after global placement, with lockup latches where a
+  chain changes clock branch (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`).
+- Clock tree with the clock gates, the test clock mux and the macros moved
+  to taps of the register tree by measured arrival
+  (`flow/clock_balance.tcl`); global and detailed routing on M2 to M7, fill,
+  GDS and the hand-off views (`make views`).
+- The project's own checks and simulations, each seen to fail on a bad
+  input, run in `make signoff`: floorplan, chains, cells, scan-shift power,
+  scan shift, four-state reset and BIST netlist simulations.
 
-Open (each miss stands in `signoff/pending` with its figure and reason):
+Open (each stands in `signoff/pending` with its figure and cause):
 
-- The placed size is 78,698 instances against the plan's 48,000: the
-  parameter unit (30,858 cells) and the lane (16,430) are about twice
-  their planned size.  `SLOTS` moves the count by under 1% a step, so the
-  plan's size is corrected rather than the design cut
+- Hold of -11.5 ps at FF in shift and capture on `u_tap.bist_request` to the
+  core's request synchronizer: a crossing in the functional modes, which all
+  of the flow's repair reads.  Repair on the routed database in capture mode
+  has been tried (`runs/release.rst`) but is not in the flow.
+- 24 pins over Liberty's slew at SS after routing; the same ECO would repair
+  them.
+- TAP port budgets in shift and capture count from clk's mean arrival instead
+  of the pin (`constraints/ports.sdc`); changing it reruns the flow.
+- The rtl check leaves 237 registers unproved where synthesis removed or
+  merged 238 registers; equiv and gatesim pass.
+- Static IR drop of 3.40% (VDD) and 2.75% (VSS) against 2.4%, worst at the
+  top macro row, about 30 um beyond the nearest bump row.  The figure comes
+  from a separate `--only power,ir` run on the release database, after the
+  feed points were moved onto the straps; the placement-stage estimate of
+  1.97% had fed every strap under the pads.
+- The placed size is 76,074 cells against the plan's 48,000 instances: the
+  parameter unit and the lane are about twice their planned size
   (`runs/synth-trial.rst`).
-- Scan stitching, lockup latches, the clock tree, routing, the hand-off
-  views and a full `signoff run` in every mode are not done.
-- Coverage is not yet run in CI; the own scripts of the sign-off (scan
-  shift simulation, four-state reset simulation, BIST netlist simulation,
-  SLVT share, scan-shift power) are not written yet.
-- The IR figure is an estimate from a vectorless activity, not the
-  workload's power.
-- The two memory wrappers differ only in address width and macro; they
-  are kept apart until the next RTL change, so that the placed figures
-  keep their commit.
-- One mutant survives: a reset value of the BIST address index, which no
-  port can see (`doc/verification.rst`).
-- The RTL's immediate assertions can fire from a random start state
-  before the reset has acted, so random-start runs are made without them.
+- One mutant survives (a reset value of the BIST address index, unobservable
+  at the ports), and the RTL's immediate assertions are left out of the
+  random-start runs (`doc/verification.rst`).
+- The register-file macros have only a typical timing view and no layout:
+  paths through them are estimates and their GDS cells are empty.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`specification.rst` and its chapters), the interface, the design review |
+| `doc/` | the specification (`specification.rst` and its chapters), the interface, the integration notes, the design review |
 | `rtl/` | the SystemVerilog RTL, one module per file, top `qrd` |
 | `model/` | the bit-exact reference model in Python and its tests |
-| `tb/`, `tests/` | the self-checking testbench, generated cases, unit and BIST benches |
-| `sim/` | behavioural models of the register-file macros and of the kit cells instantiated in the RTL |
-| `constraints/` | SDC by mode (func, bist, tap, shift, capture) |
-| `flow/`, `scripts/` | the OpenROAD and Yosys flow stages and the floorplan check |
-| `signoff/` | the sign-off configuration and the locked limits |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `tb/`, `tests/` | the self-checking testbench, generated cases, unit and BIST benches, and the scan, reset and BIST netlist simulations |
+| `sim/` | behavioural models of the register-file macros and of the kit cells instantiated in the RTL, and the cell-model builder |
+| `constraints/` | SDC by mode (func, bist, tap, shift, capture), the shared port constraints, the flow's and the views' |
+| `flow/` | the Yosys and OpenROAD stages, scan swap and stitching, clock-tree balancing, routing, GDS and the hand-off views |
+| `scripts/` | the floorplan, scan-chain, cell and scan-power checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
 ## Building and testing
 
@@ -105,11 +129,14 @@ every stage writes; it may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench and mutant checks of `signoff`, the model tests, the flow through placement with its reports, the floorplan check and `signoff run --early` on the placed database |
-| `make synth` | synthesis, with the cell count by unit in `build/flow/reports/synth_units.txt` |
-| `make place reports` | floorplan, macros, pins, power grid and placement, with timing by mode, static IR and the layout picture |
+| `make ci` | the test command: the lock, design, bench, coverage and mutant checks of `signoff`, the model tests, the flow through placement with its reports, the floorplan, scan-chain and cell checks, and `signoff run --early` on the placed database |
+| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan-shift power, scan shift, four-state reset and BIST netlist simulations, logged in `build/checks/`), and then `signoff run signoff/qrd.toml --record` |
+| `make synth`, `place`, `cts`, `grt`, `route`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
+| `make views` | LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and the pin table in `build/views/` |
 | `python3 -m pytest -q model` | the reference model's tests |
 | `tests/unit/run.sh`, `tests/bist/run.sh` | unit benches of the arithmetic and of the BIST and TAP |
 
-A stage is redone when the content of its inputs changes, and each stage
-saves its own database under `build/flow/`.
+A stage is redone when the content of its inputs changes.  `make signoff`
+takes about three hours on eight cores, an hour and a half of it in
+detailed routing (24 GB at its peak, so only one fits this machine at a
+time) and half an hour in `signoff`.
