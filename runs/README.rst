@@ -1,6 +1,11 @@
 Runs
 ====
 
+The RTL is frozen at commit ``4dadaf6``, the RTL of the release run.  Its
+last two changes came from a failing test (``rrow_last`` and ``rot_last``
+unknown after reset) and a report (a -86.6 ps path in the parameter unit);
+later changes need a reason of the same kind.
+
 Each row is one run of the flow that decided something.  Timing is at SS
 for setup and at SS and FF for hold, with 5% derates and 28 ps and 8 ps
 of uncertainty, from placement parasitics with ideal clocks until the
