@@ -149,7 +149,11 @@ routed again.  Three scratch runs on this run's ``5_2_route.odb``:
    pins, expected 2``.
 #. With placement estimates and a 20% slew margin, repair_design fixed 14
    slew violations (18 buffers, 3 cells resized) and hold repair 9
-   endpoints with 9 buffers; 53 nets were routed again.
+   endpoints with 9 buffers, and the wires of 53 nets were removed.  The
+   global route that followed gave every net new guides, and detailed
+   routing then worked through the whole block (127 violations at 30% of
+   its first iteration, after six minutes); it was stopped so that CI could
+   run, with no database saved.
 
 None of these is in the flow yet, and no sign-off has been run on an ECO
 database, so the misses above stand.
