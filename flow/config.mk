@@ -118,6 +118,7 @@ ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
 FILL_CELLS = $(foreach vt,$(VT_PLACE),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
 	$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
 
-# modes and their constraints
+# modes and their constraints; in shift every clock gate is held open by scan_en
 MODES = func bist tap shift capture
+GATES_OPEN_MODES = shift
 SDC_SHARED = constraints/ports.sdc
