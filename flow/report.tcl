@@ -41,8 +41,8 @@ proc behind_gate {net} {
     }
     if {[string match SDF* $master] || [string match DLL* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[llength [$inst getITerms]] <= 4} {
-      set net [[lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
     } else {
       return 0
     }

@@ -29,7 +29,9 @@ of 237 registers) and ir fail.  In the run itself ir could not start,
 because its feed points lay off the M9 straps; `signoff run --only
 power,ir` on the same database, with the points moved onto the straps,
 measures 3.40% against 2.4%.  Each miss has its row in `signoff/pending`.
-The RTL is frozen at commit `4dadaf6`.
+The RTL is frozen at commit `4dadaf6`.  Later commits change only
+documents, `signoff/`, the floorplan check and the placement timing
+report, none of which feeds a layout stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -103,6 +105,11 @@ Open (each stands in `signoff/pending` with its figure and cause):
   random-start runs (`doc/verification.rst`).
 - The register-file macros have only a typical timing view and no layout:
   paths through them are estimates and their GDS cells are empty.
+- In shift, the placement report leaves 1,375 endpoints behind clock gates
+  held open by `scan_en` to sign-off, because OpenSTA passes no edge through
+  such a gate.
+- The utilization of the L is computed twice, by the floorplan check and the
+  cell check, with and without taps.
 
 ## Layout of the repository
 
