@@ -13,7 +13,9 @@ set_propagated_clock [all_clocks]
 # endpoints within the ECO's hold margin, pins over the slew or capacitance
 # limit less the ECO's margin, and setup endpoints, which the ECO only reports
 set list [open $::env(REPORT_DIR)/eco_$mode.tsv w]
-set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+# -slack_max takes the library's unit (ps), while a path end's slack comes back
+# in seconds
+set margin $::env(ECO_HOLD_MARGIN)
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $margin] {
   puts $list "hold\t[get_full_name [$path_end pin]]\t[format %.1f [expr {[$path_end slack] * 1e12}]]"
