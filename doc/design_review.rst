@@ -129,8 +129,9 @@ Plan review
      - minor
      - done is cleared by the reset, fail data only when the next run
        starts
-     - bench run ``tap`` (status captured at every TCK cycle across a core
-       reset)
+     - bench runs ``tap`` (status captured at every TCK cycle across a core
+       reset) and ``bist_fault`` (a core reset at every cycle of the done
+       state's crossing to a capture)
    * - M7
      - With ``tap_trst_n`` held low and TCK stopped, a stale request could
        start BIST.
@@ -310,7 +311,8 @@ R8      global route without overflow (27.9% of the capacity) and
 R9      sign-off ir at the workload's 70.1 mW gives 1.41% (VDD) and 1.22%
         (VSS) against 2.4%; scan-shift power 35.6 mW is 53% of full load
 M1-M5   pass in the bench runs named above
-M6      tap run passes (status captured at every TCK cycle)
+M6      tap and bist_fault runs pass (status captured at every TCK cycle,
+        core reset at every cycle of the done state's crossing)
 M7      reset_cross run passes
 M8      12 chains of 671 to 672 stages, longest hop 49.5 um, 9 lockup
         latches; the shift simulation passes on all chains

@@ -69,8 +69,9 @@ The following checks run in every run, at every edge:
   state and equal the expected fail data in it (zero on clean macros).
 * An R row is never split by a beat of another matrix.
 * A watchdog fails the run after 8,000 cycles without an output beat
-  while matrices are outstanding, and after 200,000 cycles in all.
-  Every wait of a run has its own limit too.
+  while matrices are outstanding, and after 200,000 cycles in all
+  (600,000 in ``reset_cross`` and ``bist_fault``, which run one BIST for
+  each reset offset).  Every wait of a run has its own limit too.
 
 When a core reset has acted, every matrix in flight is dropped from the
 expected results and the driver queues are emptied.  Beats transferred
@@ -160,15 +161,18 @@ reset_cross   A core reset at each cycle offset around the BIST request
               offset around Update-DR, and a standing request with TCK
               stopped and ``tap_trst_n`` low across a core reset.  A TAP
               reset at each TCK offset around the end of a BIST run, and
-              each reset at each offset of the op error flag's crossing.
+              both resets together at each cycle offset around it.  Each
+              reset alone and both together at each offset of the op error
+              flag's crossing.
 bist_fault    Idempotent coupling faults in ``u_pivot``, ``u_matrix[2]``
               and ``u_param[1]`` at once, set through the macro models'
               plusargs.  BIST must report the three fail flags, the
               any-failure bit and the first failure in time (see below).
-              Then four core resets after BIST, each 0 to 3 TCK cycles
-              (and a random fraction) before a status capture.  Every
-              capture reads either done with the full fail data or another
-              state with bits 31:4 zero.
+              Then 56 more runs, each followed by a core reset that falls
+              at one cycle offset (and a random fraction) from a status
+              capture, from 2 cycles after it to 53 before.  Every capture
+              reads either done with the full fail data or idle with bits
+              31:4 zero (see below).
 ============  ===============================================================
 
 The runs and their plusargs are:
@@ -195,7 +199,8 @@ The runs and their plusargs are:
 
 The last entry is one line in ``design.json``.
 
-All twelve take about 6 s together in Verilator on the RTL.
+All twelve take about 9 s together in Verilator on the RTL, of which
+``reset_cross`` takes 4 s and ``bist_fault`` 3 s.
 
 Throughput and loop length
 --------------------------
@@ -326,14 +331,42 @@ cycles (and a fraction) from the cycle in which the run ends, for k = -3
 to 2.  The run must take exactly as many cycles as without the reset, and
 the status must read done with clean fail data afterwards.
 
+Both resets together are then placed at every cycle around the end of a
+run.  ``rst_n`` falls for 4 cycles at k cycles (and a fraction) after the
+edge at which ``op_ready`` rises at the end of the run, for k = -4 to 46,
+which spans the two TCK and two core cycles that the done state takes to
+cross.  ``tap_trst_n`` falls for 4 TCK cycles at a random point of the TCK
+cycle that contains the fall of ``rst_n``, before or after it.  From k = 0
+the run must have ended at that edge.  Whether the run was abandoned or had
+ended, ``op_ready`` must be high after the resets, MBIST_CTRL must read 0,
+and the status must read idle with both error flags clear.  Each following
+run must take exactly as many cycles as the first, the last one must read
+done, and a matrix sent after every fourth offset must match the model.
+
 The op error flag reaches the TAP through the status synchronizer.  A
 dropped op sets it, and a TAP reset of 4 TCK cycles falls k TCK cycles
 (and a fraction) after the op is offered, for k = -4 to 2.  The flag is
 core state, so it must read set afterwards.  A core reset of 4 cycles then
 follows each of 47 dropped ops, starting k cycles after the cycle of the
 op's transfer, for k = 0 to 46.  This spans the two TCK cycles that the
-flag takes to cross, and the flag must read cleared afterwards.  A last
-dropped op must set it again.
+flag takes to cross, and the flag must read cleared afterwards.  Both resets
+together follow at the same 47 offsets, with ``tap_trst_n`` placed as
+around the end of a run.  The op must still transfer, and the flag must read
+cleared.  A last dropped op must set it again, and two matrices after it
+must match the model.
+
+In ``bist_fault`` a core reset alone ends the done state at every cycle of
+its crossing to a status capture.  After each of 56 runs, three status
+captures follow 37 TCK cycles apart, and ``rst_n`` falls for 4 cycles k
+cycles (and a fraction) before the second capture, for k = -2 to 53.  The
+first capture must read done and the third idle.  The second must read done
+for k below 0, and idle from k = 51, because from the fall of ``rst_n`` the
+reset acts within 4 cycles, the state walks back within 2 more, and the
+change crosses within two TCK and two core cycles.  In between it may read
+either state, and bits 31:4 must hold the full fail data in done and zero
+in idle, so a capture of done with cleared or partial fail data fails.  Each
+run must hold ``op_ready`` low exactly as long as the first.  On the RTL the
+second capture first reads idle at k = 45 or 46.
 
 The reset cases of the specification are covered by the runs below.  A
 random start means both random flop values at power-up and a random
@@ -364,22 +397,26 @@ both resets at their minimum from a random start         reset_min    pass
 core reset in each cycle of the request's crossing       reset_cross  pass
 TAP reset in each cycle of the request's crossing        reset_cross  pass
 both resets in each cycle of the request's crossing      reset_cross  pass
-core reset across the BIST state's crossing              bist_fault   pass, at four
-                                                                      TCK offsets
+core reset in each cycle of the BIST state's crossing    bist_fault   pass
 TAP reset in each cycle of the done state's crossing     reset_cross  pass
+both resets in each cycle of the BIST state's crossing   reset_cross  pass
 core reset in each cycle of the op error crossing        reset_cross  pass
 TAP reset in each cycle of the op error crossing         reset_cross  pass
-both resets across the BIST state or op error crossing   (none)       not run
+both resets in each cycle of the op error crossing       reset_cross  pass
 =======================================================  ===========  ============
 
 Limits of the bench
 -------------------
 
-Both resets together are applied across the request's crossing only, and
-the core reset across the BIST state's crossing is placed at four TCK
-offsets, each with a random fraction, rather than at every ``clk`` cycle.
-The operand error flag crosses through the same synchronizer as the op
-error flag and is not swept on its own.
+The BIST state's crossing is swept around the end of a run, where the fail
+data becomes valid.  A core reset alone in the middle of a run, whose state
+walks back to idle over two core cycles, is not placed against a capture in
+this bench.  The BIST testbench of "Production test" resets a run at a
+random point and checks the state that crosses.  While both resets act
+together the TAP is itself in reset, so those sweeps judge the state read
+after the resets, and captures inside a crossing come from the single-reset
+sweeps.  The operand error flag crosses through the same synchronizer as the
+op error flag and is not swept on its own.
 
 The ``bist_fault`` run relies on the fault plusargs of the project's own
 macro models, so a netlist simulation must use those models.  Stuck-at

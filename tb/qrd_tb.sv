@@ -175,6 +175,7 @@ module qrd_tb;
   logic        op_ready_seen;
   longint      op_ready_fall_cycle;
   longint      op_ready_rise_cycle;
+  longint      op_ready_rise_at_reset;
 
   // core reset tracking
   int          edges_low;
@@ -195,6 +196,7 @@ module qrd_tb;
   bit          tck_running;
   int          tck_edges_low;
   int          tck_edges_high;
+  realtime     tck_rise_ns;
   longint      tap_capture_cycle;
   longint      tap_update_cycle;
   int          tap_captures;
@@ -1101,6 +1103,7 @@ module qrd_tb;
   task automatic tap_process();
     forever begin
       @(posedge tap_tck);
+      tck_rise_ns = $realtime;
       if (!tap_trst_n) begin
         tck_edges_low++;
         tck_edges_high = 0;
@@ -1416,30 +1419,59 @@ module qrd_tb;
     wait_all_done(15000, "traffic after BIST");
   endtask
 
-  // Status scans back to back, with a core reset offset_tck TCK cycles (and a
-  // random fraction) before the second capture, never read done with cleared fail data
-  task automatic status_across_core_reset(int offset_tck);
-    int hold_cycles;
+  // Status scans back to back after a BIST run, with a core reset of minimum
+  // length falling offset cycles (and a fraction) before the second capture.
+  // That capture may read done or idle, and a change needs at most settle cycles
+  // from rst_n falling to reach it: four for the synchronizer and the reset edge,
+  // two for the state's walk back, and two TCK and two core cycles to cross.
+  task automatic status_across_core_reset(int offset, int hold_cycles);
+    int hold;
     int start_delay;
     int captures;
-    logic [31:0] status;
-    bist_from_idle(hold_cycles, start_delay);
+    int settle;
+    logic [31:0] status [3];
+    settle = int'($ceil(2.0 * TCK_PERIOD_NS / period_ns)) + 8;
+    bist_from_idle(hold, start_delay);
+    if (hold != hold_cycles)
+      fail($sformatf("BIST held op_ready low %0d cycles after a core reset in done, %0d before",
+                     hold, hold_cycles));
     tap_set_ir(IR_STATUS);
     captures = tap_captures;
     fork
       begin
         wait (tap_captures > captures);
-        #(TCK_PERIOD_NS * (37.0 - real'(offset_tck) - rnd_fraction()));
-        core_reset_pulse(4);
+        #(TCK_PERIOD_NS * 37.0 - period_ns * (real'(offset) + 0.2 + 0.6 * rnd_fraction()));
+        rst_n = 1'b0;
+        #(period_ns * 4.0);
+        rst_n = 1'b1;
       end
       begin
         for (int i = 0; i < 3; i++)
-          tap_read_status(status);
+          tap_read_status(status[i]);
       end
     join
-    tap_read_status(status);
-    if (status[1:0] != BIST_IDLE)
-      fail($sformatf("MBIST_STATUS %h after core reset, expected idle", status));
+    $display("core reset %0d cycles before a status capture: read %h", offset, status[1]);
+    for (int i = 0; i < 3; i++)
+      if (status[i][3:2] != 2'b00)
+        fail($sformatf("capture %0d around a core reset at offset %0d: error flags set in %h", i + 1,
+                       offset, status[i]));
+    if (status[0][1:0] != BIST_DONE)
+      fail($sformatf("capture before a core reset at offset %0d read %h, expected done", offset,
+                     status[0]));
+    if (status[1][1:0] != BIST_DONE && status[1][1:0] != BIST_IDLE)
+      fail($sformatf("capture across a core reset at offset %0d read %h, expected done or idle",
+                     offset, status[1]));
+    if (offset < 0 && status[1][1:0] != BIST_DONE)
+      fail($sformatf("capture before a core reset at offset %0d read %h, expected done", offset,
+                     status[1]));
+    if (offset >= settle && status[1][1:0] != BIST_IDLE)
+      fail($sformatf("capture %0d cycles after a core reset read %h, expected idle", offset,
+                     status[1]));
+    if (status[2][1:0] != BIST_IDLE)
+      fail($sformatf("capture after a core reset at offset %0d read %h, expected idle", offset,
+                     status[2]));
+    if (!op_ready)
+      fail($sformatf("op_ready low after a core reset in done at offset %0d", offset));
   endtask
 
   // Scans that pause in Pause-DR and Pause-IR, and Test-Logic-Reset by five
@@ -1732,8 +1764,11 @@ module qrd_tb;
     bist_from_idle(hold_cycles, start_delay);
     wait_cycles(100);
     tap_expect_status(BIST_DONE, 1'b0, 1'b0, "BIST with injected faults");
-    for (int offset = 0; offset < 4; offset++)
-      status_across_core_reset(offset);
+
+    // one BIST run for each offset of the reset from the capture
+    cycle_limit = 600000;
+    for (int offset = -2; offset <= int'($ceil(2.0 * TCK_PERIOD_NS / period_ns)) + 10; offset++)
+      status_across_core_reset(offset, hold_cycles);
     check_quiet(300);
   endtask
 
@@ -2125,12 +2160,107 @@ module qrd_tb;
                       $sformatf("core reset at cycle offset %0d from the op error", offset));
   endtask
 
+  // rst_n falls at core_fall_ns and tap_trst_n at a random point of the TCK cycle
+  // that contains that time, before or after it, each for its minimum length
+  task automatic both_resets_at(realtime core_fall_ns, output realtime tap_after_ns);
+    realtime tck_cycle_ns;
+    realtime tap_fall_ns;
+    tck_cycle_ns = tck_rise_ns
+                   + TCK_PERIOD_NS * $floor((core_fall_ns - tck_rise_ns) / TCK_PERIOD_NS);
+    tap_fall_ns = tck_cycle_ns + TCK_PERIOD_NS * (0.1 + 0.8 * rnd_fraction());
+    tap_after_ns = tap_fall_ns - core_fall_ns;
+    if (core_fall_ns < $realtime || tap_fall_ns < $realtime)
+      fail("both resets placed before the time at which they were planned");
+    fork
+      begin
+        #(core_fall_ns - $realtime);
+        op_ready_rise_at_reset = op_ready_rise_cycle;
+        rst_n = 1'b0;
+        #(period_ns * 4.0);
+        rst_n = 1'b1;
+      end
+      begin
+        #(tap_fall_ns - $realtime);
+        tap_reset_now(4);
+      end
+    join
+  endtask
+
+  // Both resets around the end of a BIST run, rst_n falling offset cycles (and a
+  // fraction) after the edge at which op_ready rises at the end of the run.  The
+  // run is abandoned or has ended, and either way the state must read idle with
+  // MBIST_CTRL cleared, and the next run must take its full length.
+  task automatic done_against_both_resets(int offset, int hold_cycles);
+    logic previous;
+    longint finish;
+    longint update;
+    realtime tap_after_ns;
+    tap_write_ctrl(1'b0, previous);
+    tap_write_ctrl(1'b1, previous);
+    update = tap_update_cycle;
+    while (op_ready_fall_cycle < update) begin
+      wait_cycles(1);
+      if (cycle - update > 400)
+        fail("BIST request did not lower op_ready within 400 cycles");
+    end
+    finish = op_ready_fall_cycle + hold_cycles;
+    while (cycle < finish - 30)
+      wait_cycles(1);
+    both_resets_at($realtime + period_ns * (real'(finish + offset - cycle) - 0.3
+                                             + 0.6 * rnd_fraction()), tap_after_ns);
+    $display("both resets at cycle offset %0d from the end of BIST, tap_trst_n %0.1f ns after rst_n",
+             offset, tap_after_ns);
+
+    // the run must have ended exactly at finish when the reset fell after it
+    if (offset >= 0 && op_ready_rise_at_reset != finish)
+      fail($sformatf("BIST before both resets at offset %0d ended at cycle %0d, expected %0d",
+                     offset, op_ready_rise_at_reset, finish));
+    if (offset < 0 && op_ready_rise_at_reset > op_ready_fall_cycle)
+      fail($sformatf("BIST before both resets at offset %0d ended early, at cycle %0d", offset,
+                     op_ready_rise_at_reset));
+
+    tap_first_access_after_reset(1'b0);
+    if (!op_ready)
+      fail($sformatf("op_ready low after both resets at offset %0d from the end of BIST", offset));
+    tap_write_ctrl(1'b0, previous);
+    if (previous !== 1'b0)
+      fail($sformatf("MBIST_CTRL not cleared by both resets at offset %0d from the end of BIST",
+                     offset));
+    tap_expect_status(BIST_IDLE, 1'b0, 1'b0,
+                      $sformatf("both resets at cycle offset %0d from the end of BIST", offset));
+  endtask
+
+  // Both resets across the op error flag's crossing, rst_n falling in the cycle
+  // that ends with a dropped op's transfer or offset cycles later.  The core reset
+  // clears the flag, so it must read cleared.  The sequence starts just after a
+  // TCK edge, so that the TAP reset can fall before rst_n in the first TCK cycle.
+  task automatic flag_against_both_resets(int offset);
+    longint transfers;
+    realtime tap_after_ns;
+    @(posedge tap_tck);
+    wait_cycles(1);
+    transfers = op_transfers;
+    push_op(start_op(15), 0);
+    both_resets_at($realtime + period_ns * (real'(offset) + 0.7 + 0.6 * rnd_fraction()),
+                   tap_after_ns);
+    $display("both resets at cycle offset %0d from the op error, tap_trst_n %0.1f ns after rst_n",
+             offset, tap_after_ns);
+    if (op_transfers != transfers + 1)
+      fail($sformatf("dropped op not transferred before both resets at offset %0d", offset));
+    tap_first_access_after_reset(1'b0);
+    tap_expect_status(BIST_IDLE, 1'b0, 1'b0,
+                      $sformatf("both resets at cycle offset %0d from the op error", offset));
+  endtask
+
   task automatic run_reset_cross();
     logic previous;
     int hold_cycles;
     int latency;
+    int hold_after;
+    int start_delay;
     bit started;
     initial_reset();
+    cycle_limit = 600000;
 
     // cycles from the edge into Update-DR to op_ready falling
     bist_from_idle(hold_cycles, latency);
@@ -2198,6 +2328,21 @@ module qrd_tb;
     for (int offset = -3; offset <= 2; offset++)
       done_against_tap_reset(offset, hold_cycles);
 
+    // both resets at every cycle of the done state's crossing, and a matrix after
+    // every fourth
+    for (int offset = -4; offset <= 2 * int'(TCK_PERIOD_NS / period_ns) + 4; offset++) begin
+      done_against_both_resets(offset, hold_cycles);
+      if (offset % 4 == 0) begin
+        queue_group(GROUP_GENERAL, offset + 4, 1, 0, 0, 1'b0);
+        wait_all_done(6000, "matrix after both resets at the end of BIST");
+      end
+    end
+    bist_from_idle(hold_after, start_delay);
+    if (hold_after != hold_cycles)
+      fail($sformatf("BIST held op_ready low %0d cycles after both resets, %0d before", hold_after,
+                     hold_cycles));
+    tap_expect_status(BIST_DONE, 1'b0, 1'b0, "BIST after both resets at its end");
+
     // the op error flag's crossing into the TCK domain, against each reset; the
     // flag reaches the TAP within two TCK cycles of its setting
     tap_write_ctrl(1'b0, previous);
@@ -2206,9 +2351,13 @@ module qrd_tb;
     tap_set_ir(IR_STATUS);
     for (int offset = 0; offset <= 2 * int'(TCK_PERIOD_NS / period_ns) + 4; offset++)
       flag_against_core_reset(offset);
+    for (int offset = 0; offset <= 2 * int'(TCK_PERIOD_NS / period_ns) + 4; offset++)
+      flag_against_both_resets(offset);
     push_op(start_op(15), 0);
     wait_cycles(2 * int'(TCK_PERIOD_NS / period_ns) + 10);
     tap_expect_status(BIST_IDLE, 1'b1, 1'b0, "op error after the crossing resets");
+    queue_group(GROUP_GENERAL, 3, 2, 0, 0, 1'b0);
+    wait_all_done(8000, "traffic after the crossing resets");
     check_quiet(300);
   endtask
 
@@ -2281,6 +2430,7 @@ module qrd_tb;
     tap_ir_known = 1'b0;
     tck_edges_low = 0;
     tck_edges_high = 0;
+    tck_rise_ns = 0.0;
     tap_capture_cycle = 0;
     tap_update_cycle = 0;
     expected_fail_data = '0;
@@ -2303,6 +2453,7 @@ module qrd_tb;
     op_ready_seen = 1'b0;
     op_ready_fall_cycle = -1;
     op_ready_rise_cycle = -1;
+    op_ready_rise_at_reset = -1;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));

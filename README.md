@@ -115,9 +115,6 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - The drop's split by layer was measured on the release database only, and
   the flow's IR stage reads the workload's activity from a file that
   sign-off writes in its own format.
-- Two reset cases have no full run: both resets together across the BIST
-  state and error-flag crossings, and the core reset across the BIST state
-  crossing at every `clk` cycle (`doc/verification.rst`).
 - The shift timing model has no arcs on endpoints behind clock gates held
   open by `scan_en`; integration uses the capture model for them.
 - Release 1.0 (one `make signoff` from an empty build at the release
