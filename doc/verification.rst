@@ -429,14 +429,13 @@ Coverage
 --------
 
 The coverage check (``signoff run --only coverage``) counts the twelve runs
-together on the RTL and is part of ``make ci``.  On commit ``4dadaf6`` it
-reached 99.8% of lines (1,053 of 1,055) and 99.4% of branches (476 of 479)
-against a bar of 90%.  Two of the branches not reached are in the BIST
-status register, which steps its Gray-coded state through running when the
-sequencer goes from waiting straight to done, and back to waiting when the
-sequencer leaves running other than for done; the sequencer never does
-either in a run.  The third is the test-mode side of the reset
-synchronizer's bypass, which the bench never selects.
+together on the RTL and is part of ``make ci``.  On commit ``bad3714`` it
+reached 100% of lines (1,067 of 1,067) and 99.6% of branches (481 of 483)
+against a bar of 90%.  One branch not reached is in the BIST status
+register, which steps its Gray-coded state through running when the
+sequencer goes from waiting straight to done; the sequencer never does so
+in a run.  The other is the test-mode side of the reset synchronizer's
+bypass, which the bench never selects.
 
 Netlist simulations
 -------------------
