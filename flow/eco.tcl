@@ -109,6 +109,9 @@ set index 0
 dict for {pin slack} $hold {
   set need [expr {$margin - $slack}]
   set cells {}
+
+  # the list rounds slack to 0.1 ps, so an endpoint at the margin may need nothing
+  if {$need <= 0} continue
   while {$need > 0} {
     lassign [lrange $::env(ECO_HOLD_DELAYS) end-1 end] cell delay
     foreach {candidate candidate_delay} $::env(ECO_HOLD_DELAYS) {
