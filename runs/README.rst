@@ -160,12 +160,22 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 0 routed, 0 judged by the deck
      - 76,222
      - 10,254
+   * - ``release-1.0`` (make signoff, clean checkout, empty build)
+     - ``bb98fc9``
+     - GDS and signoff: PASS
+     - +16.6 (func, SS)
+     - 0
+     - +6.2 (every mode, FF)
+     - 0
+     - 0 routed, 0 judged by the deck
+     - 76,222
+     - 10,254
 
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
-``release.rst``, ``hold-trial.rst``, ``eco-trial.rst`` and
-``closing.rst``; ``release.png`` and ``closing.png`` are the final
-layouts.  ``signoff.csv``
-holds the main figures of the latest ``make signoff`` as ``signoff run
+``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``
+and ``release-1.0.rst``; ``release.png`` and ``release-1.0.png`` are the
+final layouts (the closing run's layout is the same as release 1.0's).  ``signoff.csv``
+holds the main figures of release 1.0's ``make signoff`` as ``signoff run
 --record`` wrote them, and sign-off's record check compares later runs
 with it.

@@ -10,50 +10,53 @@ macro and a 256-entry parameter queue in two 128x64 macros.  The block is
 one flat level in ASAP7 at 1.0625 GHz (941 ps at SS), with full scan,
 March C- memory BIST on all 11 macros and an IEEE 1149.1-style TAP.
 
-![routed layout](runs/closing.png)
+![routed layout](runs/release-1.0.png)
 
-The picture is the final database of the closing run (cells coloured by
+The picture is the final database of release 1.0 (cells coloured by
 unit, macros grey): the L-shaped die with the register file's notch at
 the top right, the matrix macros in mirrored pairs wrapping the inside
 corner, and the parameter macros on the bottom edge.
 
 ## Targets and results
 
-**SIGNOFF PASS** in all five modes at SS, TT and FF: `signoff run
-signoff/qrd.toml --record` passes 28 checks (6 not applicable) on the final
-database of the closing run (record `runs/closing.rst`).  That database was
-built by one `make signoff` from a clean checkout with the flow of commit
-`c536b8c` and the RTL of commit `8dee439`.  The make run's own `signoff` at
-`c536b8c` failed crossings, because the configuration still named the BIST
-registers by the nets they used to drive; commit `32a9369` renamed them,
-and the PASS is `signoff` of commit `32a9369` on that same database.  Later
-commits change only documents, `runs/`, the rows of `signoff/pending` and a
-variable name in the floorplan check.  Every own check passed in the run,
-except the floorplan check, which crashed in its routed-wire test; it was
-fixed in commit `2fd64e0` and passes on the same database.
+**Release 1.0 is commit `bb98fc9`.**  One `make -j4 signoff THREADS=8`
+from a clean checkout of that commit, into an empty build folder, ran to
+GDS, the hand-off views and the project's own checks, and ended in
+**SIGNOFF PASS**: `signoff run signoff/qrd.toml --record` passes 28 checks
+in all five modes at SS, TT and FF, with 6 not applicable, and every own
+check passed (record `runs/release-1.0.rst`, `runs/signoff.csv`).  The
+figures below come from that run.  It rebuilt the closing run's database
+byte for byte (`runs/closing.rst`).
+
+Commits after the release change no RTL and no database of the release.
+`c9ca1c8` corrects the unit of the ECO scan's hold margin and `acf55b9`
+skips an endpoint at the margin; on the release database the worst hold
+is +6.19 ps, beyond the 5 ps margin, so the stage's lists are the same.
+`bad3714` adds reset sweeps to the testbench, and the rest are documents
+and `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, with OCV | setup +16.6 ps at SS in func, bist and tap; +368.5 ps in shift and capture at 10 ns | closing |
-| Hold | no negative slack at SS and FF | +6.2 ps at FF and +18.5 ps at SS in every mode | closing |
-| Scan | 12 chains within 8 flops, no hop over 80 um but across the notch | 12 chains of 671 to 672 stages, the TDO chain 671.5; longest hop 49.5 um; 9 lockup latches; shift simulation passes on all 12 | closing |
-| Throughput | at most 400 cycles per matrix | 369 | closing (bench) |
-| Rotation loop | at most 20 cycles | 20 | closing (bench) |
-| BIST time | within 3,000 core cycles | 2,565 on the final netlist | closing (own BIST simulation) |
-| BIST fault report | macro and address of an injected fault | stuck-at 0 and 1, CFin and CFid each reported with their macro and address on the final netlist | closing |
-| Size | about 48,000 placed instances | **76,222 cells** placed (73,559 at synthesis), 11 macros, 93,572 taps, fill and decap cells | closing |
-| Outline | 2:1, top-right third by half notched, 54% at the start | 243.0 x 121.5 um die (29,524.5 um2, goal 29,620), 81.0 x 60.75 um notch; 54.4% at the floorplan | closing |
-| Utilization of the L | at most 70% placed | 56.6% placed (taps counted, fill aside) | closing |
-| SLVT share | at most 25% of cells | 0.23% (172 cells) | closing |
-| Clock-pin slew | at most 60 ps at TT | 35.6 ps | closing |
-| Port registers from the mean arrival | 5% of the period (47 ps) | 37.8 ps at SS | closing |
-| Routing | M1 to M7, no overflow, clean | no overflow at global route; 0 violations after detailed route, nothing above M7 | closing |
-| DRC, LVS | kit deck, no class beyond a stock block's | 0 judged violations; 0 shorts, 0 opens (traced) | closing |
-| Static IR drop | at most 2.4% at the workload's power | 1.41% VDD, 1.22% VSS at 70.1 mW | closing |
-| Power | | 70.1 mW at TT on the workload, 36.6 mW of it the macros; scan shift 35.6 mW (53%) | closing |
-| Electrical | Liberty's slew and capacitance | 0 pins over; worst slew 309.7 ps at SS (limit 320) | closing |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | closing |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | closing |
+| Clock | 941 ps at SS, 0.63 V, 100 C, with OCV | setup +16.6 ps at SS in func, bist and tap; +368.5 ps in shift and capture at 10 ns | release 1.0 |
+| Hold | no negative slack at SS and FF | +6.2 ps at FF and +18.5 ps at SS in every mode | release 1.0 |
+| Scan | 12 chains within 8 flops, no hop over 80 um but across the notch | 12 chains of 671 to 672 stages, the TDO chain 671.5; longest hop 49.5 um; 9 lockup latches; shift simulation passes on all 12 | release 1.0 |
+| Throughput | at most 400 cycles per matrix | 369 | release 1.0 (bench) |
+| Rotation loop | at most 20 cycles | 20 | release 1.0 (bench) |
+| BIST time | within 3,000 core cycles | 2,565 on the final netlist | release 1.0 (own BIST simulation) |
+| BIST fault report | macro and address of an injected fault | stuck-at 0 and 1, CFin and CFid each reported with their macro and address on the final netlist | release 1.0 |
+| Size | about 48,000 placed instances | **76,222 cells** placed (73,559 at synthesis), 11 macros, 93,572 taps, fill and decap cells | release 1.0 |
+| Outline | 2:1, top-right third by half notched, 54% at the start | 243.0 x 121.5 um die (29,524.5 um2, goal 29,620), 81.0 x 60.75 um notch; 54.4% at the floorplan | release 1.0 |
+| Utilization of the L | at most 70% placed | 56.6% placed (taps counted, fill aside) | release 1.0 |
+| SLVT share | at most 25% of cells | 0.23% (172 cells) | release 1.0 |
+| Clock-pin slew | at most 60 ps at TT | 35.6 ps | release 1.0 |
+| Port registers from the mean arrival | 5% of the period (47 ps) | 37.8 ps at SS | release 1.0 |
+| Routing | M1 to M7, no overflow, clean | no overflow at global route; 0 violations after detailed route, nothing above M7 | release 1.0 |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 judged violations; 0 shorts, 0 opens (traced) | release 1.0 |
+| Static IR drop | at most 2.4% at the workload's power | 1.41% VDD, 1.22% VSS at 70.1 mW | release 1.0 |
+| Power | | 70.1 mW at TT on the workload, 36.6 mW of it the macros; scan shift 35.6 mW (53%) | release 1.0 |
+| Electrical | Liberty's slew and capacitance | 0 pins over; worst slew 309.7 ps at SS (limit 320) | release 1.0 |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | release 1.0 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | release 1.0 |
 
 ## What is closed and what is open
 
@@ -88,6 +91,9 @@ Closed:
   orders for both neighbours and the chip, and the scan chain tables
   (`doc/integration.rst`); the TAP register map and test-mode setup
   (`doc/test.rst`).
+- Release 1.0 at commit `bb98fc9`: one `make signoff` from an empty build
+  folder, SIGNOFF PASS, with its record, views and own checks
+  (`runs/release-1.0.rst`).
 - The project's own checks, each seen to fail once on a bad input, run in
   `make signoff`: floorplan, chains, cells, scan-shift power, the written
   SDC read back, the pin orders against the LEF, and the scan shift,
@@ -117,8 +123,6 @@ Open (each stands in `signoff/pending` with its figure and cause):
   sign-off writes in its own format.
 - The shift timing model has no arcs on endpoints behind clock gates held
   open by `scan_en`; integration uses the capture model for them.
-- Release 1.0 (one `make signoff` from an empty build at the release
-  commit, ending SIGNOFF PASS) has not been run.
 
 ## Layout of the repository
 
@@ -153,8 +157,8 @@ every stage writes; it may be a link to a cache folder.
 | `python3 -m pytest -q model` | the reference model's tests |
 | `tests/unit/run.sh`, `tests/bist/run.sh` | unit benches of the arithmetic and of the BIST and TAP |
 
-A stage is redone when the content of its inputs changes.  `make signoff`
-takes about three hours on eight cores, 1 h 20 min of it in detailed
-routing (25.5 GB at its peak, so only one fits this machine at a time) and
-about half an hour in `signoff`.  The stages after detailed routing are
+A stage is redone when the content of its inputs changes.  `make -j4
+signoff THREADS=8` took 3 h 3 min for release 1.0, 1 h 19 min of it in
+detailed routing (25.6 GB at its peak, so only one fits this machine at a
+time) and 50 min in the views, the own checks and `signoff`.  The stages after detailed routing are
 independent sessions and may run side by side (`make -j4 signoff`).
