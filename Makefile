@@ -35,7 +35,7 @@ export FLOW_MODE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER PLACE
 export CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN HOLD_CELLS
 export CTS_MACRO_BUFFER CTS_MACRO_BUFFER_OFFSET CTS_MACRO_DELAY CTS_TAP_REACH CTS_TAP_WIRE CTS_TAP_PENALTY CTS_TAP_PASSES
 export ROUTING_ADJUSTMENT SLEW_MARGIN CAP_MARGIN FILL_CELLS GATES_OPEN_MODES MODES
-export ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_DELAYS ECO_NEIGHBOUR_REACH
+export ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_DELAYS ECO_NEIGHBOUR_REACH MAX_SLEW
 export PORT_BUFFER SETUP_MARGIN REPAIR_SEQUENCE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 export SDC_FILES_FLOW := $(call mode_sdc,flow)
 $(foreach mode,$(MODES),$(eval export SDC_FILES_$(shell echo $(mode) | tr a-z A-Z) := $(call mode_sdc,$(mode))))
@@ -149,7 +149,7 @@ $(eval $(call stage,route,$(BUILD)/5_1_grt.odb,,5_2_route,MIN_ROUTING_LAYER MAX_
 # ECO on the routed database: parasitics, the last violations of every mode,
 # then the fixes with their nets routed again; with nothing listed the
 # database passes unchanged
-ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_DELAYS ECO_NEIGHBOUR_REACH HOLD_CELLS PORT_BUFFER MODES \
+ECO_SETTINGS := MAX_SLEW ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_DELAYS ECO_NEIGHBOUR_REACH HOLD_CELLS PORT_BUFFER MODES \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 $(eval $(call stage,eco_extract,$(BUILD)/5_2_route.odb,,5_2_route_spef,))
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route_spef.odb ;
@@ -157,7 +157,7 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route_spef.odb ;
 define eco_scan
 $(STAMPS)/eco_scan_$(1): $(BUILD)/5_2_route.spef FORCE
 	@flow/stamp.sh $$@ $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco_scan.tcl $(STAGE_COMMON) \
-	$(call mode_sdc,$(1)) $(call settings,ECO_HOLD_MARGIN ECO_SLEW_MARGIN)
+	$(call mode_sdc,$(1)) $(call settings,MAX_SLEW ECO_HOLD_MARGIN ECO_SLEW_MARGIN)
 
 $(REPORTS)/eco_$(1).tsv: $(STAMPS)/eco_scan_$(1)
 	@mkdir -p $(REPORTS)

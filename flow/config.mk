@@ -130,6 +130,10 @@ ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
 
+# the kit's slew limit in ps (default_max_transition of its Liberty), which the
+# ECO's search and fixes are measured against
+MAX_SLEW = 320
+
 # ECO on the routed database: the hold margin and the slew margin, in ps and
 # percent, of its search, and the delay cells it inserts with their fast-corner
 # delay in ps at a 10 ps slew and a light load

@@ -65,7 +65,7 @@ dict for {pin kind} $drive {
   set net [get_nets -of_objects [get_pins $pin]]
   dict set nets [get_full_name $net] $kind
 }
-set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set slew_limit [expr {$::env(MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set swapped 0
 dict for {net_name kind} $nets {
   if {$kind ne "slew"} continue

@@ -25,10 +25,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   puts $list "setup\t[get_full_name [$path_end pin]]\t[format %.1f [expr {[$path_end slack] * 1e12}]]"
 }
 
-# the kit's limits are 320 ps and the cells' own capacitance; the margin
-# tightens both for this search
+# the kit's slew limit and the cells' own capacitance; the margin tightens
+# both for this search
 set scale [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
-set_max_transition [expr {320.0 * $scale}] [current_design]
+set_max_transition [expr {$::env(MAX_SLEW) * $scale}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set checks [sta::redirect_string_end]
