@@ -29,11 +29,15 @@ figures below come from that run.  It rebuilt the closing run's database
 byte for byte (`runs/closing.rst`).
 
 Commits after the release change no RTL and no database of the release.
-`c9ca1c8` corrects the unit of the ECO scan's hold margin and `acf55b9`
-skips an endpoint at the margin; on the release database the worst hold
-is +6.19 ps, beyond the 5 ps margin, so the stage's lists are the same.
-`bad3714` adds reset sweeps to the testbench, and the rest are documents
-and `runs/`.
+Three touch the ECO stage: `c9ca1c8` passes the scan's hold margin in ps
+as `find_timing_paths` expects (it was scaled to seconds, so only hold
+misses were listed), `acf55b9` skips an endpoint listed at the margin, and
+`26846a5` reads the kit's slew limit from one setting.  On the release
+database the worst hold is +6.19 ps, beyond the 5 ps margin, and the func
+scan lists the same 10 pins, so the stage would make the same four moves.
+`bad3714` and `16e9606` add reset sweeps to the testbench, which pass on
+the RTL and on the release netlists (`doc/verification.rst`).  The rest
+are documents and `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
