@@ -160,6 +160,16 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 0 routed, 0 judged by the deck
      - 76,222
      - 10,254
+   * - ``eco-trial`` (release 1.0 database, 8 ps hold margin)
+     - ``bb98fc9`` with the ECO scan of ``c9ca1c8``
+     - ECO detailed route to the end; six sign-off checks
+     - +16.6 (func, SS)
+     - 0
+     - +7.6 (every mode, FF)
+     - 0
+     - 0 routed
+     - +10 delay cells, 4 drivers to SLVT
+     - 
    * - ``release-1.0`` (make signoff, clean checkout, empty build)
      - ``bb98fc9``
      - GDS and signoff: PASS

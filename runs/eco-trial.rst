@@ -98,3 +98,74 @@ incremental mode still visits the whole die, so any ECO costs about as much
 time and memory as half a detailed route.  Misses are therefore repaired
 before detailed routing wherever the flow can see them (runs
 ``hold-trial``), and the ECO stage is the last resort.
+
+Routed trial on release 1.0's database
+--------------------------------------
+
+The rerouting form was routed to the end on the routed database of
+release 1.0, which is the closing run's.  That database has no hold
+endpoint within the stage's 5 ps margin (the worst is +6.19 ps at FF), so
+the trial raised the margin to 8 ps to give the stage work.  It used the
+scan of commit ``c9ca1c8``, which passes the margin in ps.  The scans
+listed 11 hold endpoints in func, tap, shift and capture and 9 in bist,
+between +6.2 and +8.0 ps, and the same 10 slew pins as the release run.
+The stage moved the same four drivers to SLVT and put an HB1 cell ahead of
+ten endpoints:
+
+::
+
+   eco: HB1xp67_ASAP7_75t_L ahead of u_lane_math.g_product[7].u_mult.sum_high[3]$_DFF_P_/SI (hold 6.2 ps)
+   eco: HB1xp67_ASAP7_75t_L ahead of u_param[0].u_ram.u_macro/wdata_in[1] (hold 6.5 ps)
+   eco: 10 cells added or resized, 475 nets of them and their 280 neighbours routed again
+
+The eleventh endpoint, listed at 8.0 ps after rounding, got no cell but a
+line with an empty cell list; ``acf55b9`` skips such an endpoint.
+Detailed routing took 1 h 15 min on 4 threads, 12 minutes of it in pin
+access, with a peak of 26.4 GB.  The violations went from 806 after the
+first iteration to 94, 83, 2, 1 and 0, and no pin lost its access point,
+so the retry on DRT-1231 was not needed.  The whole stage took 1 h 30 min.
+A first attempt beside release 1.0's own detailed route was stopped by
+the kernel's out-of-memory killer at 25.8 GB, 30% into the router's first
+iteration.
+
+The fill stage and the GDS were then made by hand, and ``signoff run
+--only placement,routing,lvs,parasitics,slack,electrical`` passed all six
+on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - After the trial ECO
+   * - hold WNS at FF, every mode
+     - +6.19 ps
+     - +7.59 ps
+   * - hold WNS at SS, every mode
+     - +18.46 ps
+     - +22.96 ps
+   * - setup WNS at SS, func
+     - +16.62 ps
+     - +16.62 ps
+   * - worst slew at SS
+     - 309.7 ps
+     - 309.7 ps
+   * - router violations, opens, shorts
+     - 0, 0, 0
+     - 0, 0, 0
+   * - LVS (traced), nets open
+     - 0 of 76,931
+     - 0 of 76,941
+
+The new worst hold endpoint, ``u_lane_math.tag_pipe[3][1]``, was not
+listed; its neighbours' wires were routed again.  ``make views`` wrote
+every view from the trial's final database.  An OpenROAD session that read
+the trial's SPEF for both corners crashed with signal 11 at its first
+timing query, while the same steps on the database before the ECO ran; the
+cause was not found, and the flow has no such session after the ECO.  DRC,
+IR and the function checks were not run on the trial, and its database is
+not a release.
+
+The conclusion stands: a rerouting ECO on this block costs about as much
+time and memory as a detailed route, since the router's incremental mode
+works through the whole die.  It now has one routed run to the end.

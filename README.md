@@ -108,10 +108,12 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - The placed size is 76,222 cells against the plan's 48,000 instances: the
   parameter unit and the lane are about twice their planned size
   (`runs/synth-trial.rst`).
-- The ECO stage's rerouting form (delay cells, resized drivers, their
-  neighbours unrouted, a retry on DRT-1231) has not been routed to the end;
-  its only routed trial stopped on DRT-1231 before those additions
-  (`runs/eco-trial.rst`).  The closing run needed only its wiring-free form.
+- The ECO stage's rerouting form (delay cells, their neighbours unrouted,
+  a retry on DRT-1231) has been routed to the end in one trial only, on
+  release 1.0's database at a raised 8 ps hold margin: clean, and six
+  sign-off checks pass on it, but it took 1 h 30 min and 26.4 GB, and an
+  OpenROAD timing session that read its SPEF crashed, cause not found
+  (`runs/eco-trial.rst`).  Release 1.0 needed only the wiring-free form.
 - One mutant survives (a reset value of the BIST address index,
   unobservable at the ports).
 - The register-file macros have only a typical timing view and no layout:
