@@ -75,7 +75,7 @@ Closed:
   in CI.  Every reset case of the specification has a run
   (`doc/verification.rst`).
 - RTL frozen at commit `4dadaf6`, with one change after the freeze at
-  commit `8dee439` whose reason is the release run's rtl check: constant
+  commit `8dee439` whose reason is the first release run's rtl check: constant
   and unread registers left the RTL, and flops keep their RTL names.
 - Scan stitched by placement in 12 chains with lockup latches
   (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`); the clock tree with the
