@@ -110,8 +110,11 @@ dict for {pin slack} $hold {
   set need [expr {$margin - $slack}]
   set cells {}
 
-  # the list rounds slack to 0.1 ps, so an endpoint at the margin may need nothing
-  if {$need <= 0} continue
+  # the search includes the margin itself, where an endpoint needs nothing
+  if {$need <= 0} {
+    puts "eco: $pin at the hold margin ([format %.3f $slack] ps), no cell"
+    continue
+  }
   while {$need > 0} {
     lassign [lrange $::env(ECO_HOLD_DELAYS) end-1 end] cell delay
     foreach {candidate candidate_delay} $::env(ECO_HOLD_DELAYS) {

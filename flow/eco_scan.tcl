@@ -18,11 +18,11 @@ set list [open $::env(REPORT_DIR)/eco_$mode.tsv w]
 set margin $::env(ECO_HOLD_MARGIN)
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $margin] {
-  puts $list "hold\t[get_full_name [$path_end pin]]\t[format %.1f [expr {[$path_end slack] * 1e12}]]"
+  puts $list "hold\t[get_full_name [$path_end pin]]\t[format %.3f [expr {[$path_end slack] * 1e12}]]"
 }
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0] {
-  puts $list "setup\t[get_full_name [$path_end pin]]\t[format %.1f [expr {[$path_end slack] * 1e12}]]"
+  puts $list "setup\t[get_full_name [$path_end pin]]\t[format %.3f [expr {[$path_end slack] * 1e12}]]"
 }
 
 # the kit's slew limit and the cells' own capacitance; the margin tightens

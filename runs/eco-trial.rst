@@ -118,8 +118,11 @@ ten endpoints:
    eco: HB1xp67_ASAP7_75t_L ahead of u_param[0].u_ram.u_macro/wdata_in[1] (hold 6.5 ps)
    eco: 10 cells added or resized, 475 nets of them and their 280 neighbours routed again
 
-The eleventh endpoint, listed at 8.0 ps after rounding, got no cell but a
-line with an empty cell list; ``acf55b9`` skips such an endpoint.
+The eleventh endpoint, ``u_lane_math.product_3[6][29]``, has +7.963 ps of
+hold slack.  The list rounded it to 8.0 ps, the margin itself, so the
+stage computed no need and printed a line with an empty cell list.  The
+list now carries slack to 0.001 ps, so such an endpoint gets its cell,
+and an endpoint exactly at the margin is reported and left alone.
 Detailed routing took 1 h 15 min on 4 threads, 12 minutes of it in pin
 access, with a peak of 26.4 GB.  The violations went from 806 after the
 first iteration to 94, 83, 2, 1 and 0, and no pin lost its access point,
@@ -128,7 +131,9 @@ A first attempt beside release 1.0's own detailed route was stopped by
 the kernel's out-of-memory killer at 25.8 GB, 30% into the router's first
 iteration.
 
-The fill stage and the GDS were then made by hand, and ``signoff run
+The fill stage and the GDS were then made by hand (``eco-trial-routed.png``
+is its final layout, drawn by ``flow/layout_dump.py`` and
+``flow/layout_image.py``), and ``signoff run
 --only placement,routing,lvs,parasitics,slack,electrical`` passed all six
 on the result:
 
