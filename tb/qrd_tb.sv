@@ -1120,9 +1120,10 @@ module qrd_tb;
   endtask
 
   // BIST seen from the ports: op_ready low while waiting or running, with no traffic queued
-  task automatic bist_from_idle(output int hold_cycles, output int start_delay);
+  // BIST requested through MBIST_CTRL, returning once op_ready has fallen;
+  // update is the cycle of the request's Update-DR
+  task automatic request_bist_run(output longint update);
     logic previous;
-    longint update;
     tap_write_ctrl(1'b0, previous);
     tap_write_ctrl(1'b1, previous);
     update = tap_update_cycle;
@@ -1131,6 +1132,11 @@ module qrd_tb;
       if (cycle - update > 400)
         fail("BIST request did not lower op_ready within 400 cycles");
     end
+  endtask
+
+  task automatic bist_from_idle(output int hold_cycles, output int start_delay);
+    longint update;
+    request_bist_run(update);
     while (op_ready_rise_cycle < op_ready_fall_cycle) begin
       wait_cycles(1);
       if (cycle - op_ready_fall_cycle > BIST_LIMIT + 200)
@@ -2091,28 +2097,14 @@ module qrd_tb;
                      status, started ? "ran" : "did not run"));
   endtask
 
-  // BIST requested through MBIST_CTRL; finish is the cycle at which the run
-  // will raise op_ready again
-  task automatic request_bist_run(int hold_cycles, output longint finish);
-    logic previous;
-    longint update;
-    tap_write_ctrl(1'b0, previous);
-    tap_write_ctrl(1'b1, previous);
-    update = tap_update_cycle;
-    while (op_ready_fall_cycle < update) begin
-      wait_cycles(1);
-      if (cycle - update > 400)
-        fail("BIST request did not lower op_ready within 400 cycles");
-    end
-    finish = op_ready_fall_cycle + hold_cycles;
-  endtask
-
   // A TAP reset of minimum length falling offset TCK cycles (and a fraction)
   // from the end of a BIST run, while the done state crosses into the TCK
   // domain; the result must read done afterwards
   task automatic done_against_tap_reset(int offset, int hold_cycles);
     longint finish;
-    request_bist_run(hold_cycles, finish);
+    longint update;
+    request_bist_run(update);
+    finish = op_ready_fall_cycle + hold_cycles;
     while (cycle < finish + longint'(offset * int'(TCK_PERIOD_NS / period_ns)))
       @(posedge clk);
     #(period_ns * rnd_fraction());
@@ -2199,8 +2191,10 @@ module qrd_tb;
   task automatic done_against_both_resets(int offset, int hold_cycles);
     logic previous;
     longint finish;
+    longint update;
     realtime tap_after_ns;
-    request_bist_run(hold_cycles, finish);
+    request_bist_run(update);
+    finish = op_ready_fall_cycle + hold_cycles;
     while (cycle < finish - 30)
       wait_cycles(1);
     both_resets_at($realtime + period_ns * (real'(finish + offset - cycle) - 0.3
