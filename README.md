@@ -29,10 +29,11 @@ figures below come from that run.  It rebuilt the closing run's database
 byte for byte (`runs/closing.rst`).
 
 Commits after the release change no RTL and no database of the release.
-Three touch the ECO stage: `c9ca1c8` passes the scan's hold margin in ps
+Four touch the ECO stage: `c9ca1c8` passes the scan's hold margin in ps
 as `find_timing_paths` expects (it was scaled to seconds, so only hold
-misses were listed), `acf55b9` skips an endpoint listed at the margin, and
-`26846a5` reads the kit's slew limit from one setting.  On the release
+misses were listed), `acf55b9` and `a8f7dec` list slack to 0.001 ps and
+report an endpoint exactly at the margin, and `26846a5` reads the kit's
+slew limit from one setting.  On the release
 database the worst hold is +6.19 ps, beyond the 5 ps margin, and the func
 scan lists the same 10 pins, so the stage would make the same four moves.
 `bad3714` and `16e9606` add reset sweeps to the testbench, which pass on
