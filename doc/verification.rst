@@ -375,7 +375,7 @@ length and is placed in each ``clk`` or ``tap_tck`` cycle of the transfer.
 Every run passed in ``signoff run --only lock,design,bench`` on the RTL,
 and again by hand from eight random starts (``+verilator+rand+reset+2``)
 and from all ones, with the assertions armed as described in "Bench
-structure".  With the sweeps of commit ``bad3714``, ``signoff run --only
+structure".  With the bench of commit ``a219a56``, ``signoff run --only
 lock,design,bench,gatesim`` on the synthesized and final netlists of
 release 1.0 passed every run from its four starts.
 
