@@ -36,6 +36,7 @@ export CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER
 export CTS_MACRO_BUFFER CTS_MACRO_BUFFER_OFFSET CTS_MACRO_DELAY CTS_TAP_REACH CTS_TAP_WIRE CTS_TAP_PENALTY CTS_TAP_PASSES
 export ROUTING_ADJUSTMENT SLEW_MARGIN CAP_MARGIN FILL_CELLS GATES_OPEN_MODES MODES
 export ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_DELAYS ECO_NEIGHBOUR_REACH MAX_SLEW
+export SPARE_PITCH SPARE_REACH SPARE_CHANNEL_WIDTH SPARE_CELLS SPARE_TIE
 export PORT_BUFFER SETUP_MARGIN REPAIR_SEQUENCE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 export SDC_FILES_FLOW := $(call mode_sdc,flow)
 $(foreach mode,$(MODES),$(eval export SDC_FILES_$(shell echo $(mode) | tr a-z A-Z) := $(call mode_sdc,$(mode))))
@@ -106,7 +107,8 @@ PIN_SETTINGS := CORE_MARGIN PIN_DEPTH PIN_PITCH_VERTICAL_EDGE PIN_PITCH_HORIZONT
 PDN_SETTINGS := CORE_MARGIN MACRO_HALO BUMP_PITCH BUMP_ORIGIN BUMP_SIZE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_LANE_WIDTH \
 	PDN_M8_WIDTH PDN_M8_SPACING PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH
 GPLACE_SETTINGS := FLOW_MODE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD DONT_USE_CELLS \
-	SCAN_CHAINS SCAN_STRIPES SCAN_EDGE_BAND SCAN_GROUP_PITCH SCAN_LONG_HOP SCAN_LOCKUP_CELL
+	SCAN_CHAINS SCAN_STRIPES SCAN_EDGE_BAND SCAN_GROUP_PITCH SCAN_LONG_HOP SCAN_LOCKUP_CELL \
+	MACRO_HALO SPARE_PITCH SPARE_REACH SPARE_CHANNEL_WIDTH SPARE_CELLS SPARE_TIE
 PLACE_SETTINGS := $(GPLACE_SETTINGS) PORT_BUFFER SETUP_MARGIN REPAIR_SEQUENCE
 
 $(eval $(call stage,floorplan,$(BUILD)/1_synth.v,flow/scan_swap.tcl,2_1_floorplan,$(FLOORPLAN_SETTINGS)))
@@ -114,7 +116,7 @@ $(eval $(call stage,macros,$(BUILD)/2_1_floorplan.odb,,2_2_macros,$(MACRO_SETTIN
 $(eval $(call stage,tapcell,$(BUILD)/2_2_macros.odb,,2_3_tapcell,$(TAPCELL_SETTINGS)))
 $(eval $(call stage,pins,$(BUILD)/2_3_tapcell.odb,,2_4_pins,$(PIN_SETTINGS)))
 $(eval $(call stage,pdn,$(BUILD)/2_4_pins.odb,,2_5_pdn,$(PDN_SETTINGS)))
-$(eval $(call stage,gplace,$(BUILD)/2_5_pdn.odb,$(SDC_FILES_FLOW) flow/scan_stitch.tcl,3_1_gplace,$(GPLACE_SETTINGS)))
+$(eval $(call stage,gplace,$(BUILD)/2_5_pdn.odb,$(SDC_FILES_FLOW) flow/spares.tcl flow/scan_stitch.tcl,3_1_gplace,$(GPLACE_SETTINGS)))
 $(eval $(call stage,place,$(BUILD)/3_1_gplace.odb,$(SDC_FILES_FLOW),3_2_place,$(PLACE_SETTINGS)))
 
 CTS_SETTINGS := $(PLACE_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
@@ -273,11 +275,20 @@ check-scan: $(CHECK_ODB)
 check-cells: $(CHECK_ODB)
 	$(PIN) openroad -python -exit scripts/check_cells.py $(CHECK_ODB)
 
+check-spares: $(CHECK_ODB)
+	$(PIN) openroad -python -exit scripts/check_spares.py $(CHECK_ODB)
+
+# the spare check must fail on a copy of the database without the island
+# whose loss leaves a cell farthest from the rest
+check-spares-removed: $(CHECK_ODB)
+	$(PIN) openroad -python -exit tests/spares/remove_island.py $(CHECK_ODB) $(BUILD)/spares_removed.odb
+	! $(PIN) openroad -python -exit scripts/check_spares.py $(BUILD)/spares_removed.odb
+
 check-scan-power: $(CHECK_ODB) $(MACRO_POWER_VIEWS) $(LIBS_TT)
 	ODB=$(CHECK_ODB) $(PIN) openroad -exit -no_init -threads 1 scripts/check_scan_power.tcl > $(LOGS)/check_scan_power.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|note|[0-9]+ passed)' $(LOGS)/check_scan_power.log; exit $$status
 
-.PHONY: check-scan check-cells check-scan-power
+.PHONY: check-scan check-cells check-spares check-spares-removed check-scan-power
 
 # netlist simulations: scan shift through every chain, four-state reset, BIST
 # with injected faults
@@ -296,7 +307,7 @@ sim-bist: $(SIM_NETLIST)
 # sign-off: the layout to GDS, the project's own checks on the final database
 # and netlist, each logged under build/checks, then every check of signoff.
 # A failed own check does not stop the others or signoff, but fails the target
-OWN_CHECKS := check-floorplan check-scan check-cells sim-scan sim-reset sim-bist check-views
+OWN_CHECKS := check-floorplan check-scan check-cells check-spares check-spares-removed sim-scan sim-reset sim-bist check-views
 # the scan-shift power check reads the workload's activity, which sign-off's
 # power check writes, so it runs after signoff
 OWN_CHECKS_AFTER := check-scan-power
@@ -322,7 +333,7 @@ ci-bench:
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-ci-flow: place reports check-floorplan check-scan check-cells macro-views
+ci-flow: place reports check-floorplan check-scan check-cells check-spares check-spares-removed macro-views
 	signoff run signoff/qrd.toml --early $(BUILD)/3_2_place.odb --out build/signoff-early
 
 ci: ci-bench ci-model ci-flow

@@ -87,6 +87,17 @@ SCAN_GROUP_PITCH = 4.0
 SCAN_LONG_HOP = 60
 SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
+# spare cells for metal-only changes: islands on a grid over the L, the reach
+# that every cell must have to an island, the widest gap between macros that
+# counts as a channel, and each island's cells with its tie cell
+SPARE_PITCH = 18
+SPARE_REACH = 25
+SPARE_CHANNEL_WIDTH = 10
+SPARE_CELLS = inv:INVx1_ASAP7_75t_L buf:BUFx2_ASAP7_75t_L nand2:NAND2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L \
+	xor2:XOR2x1_ASAP7_75t_L ao21:AO21x1_ASAP7_75t_L oa21:OA21x2_ASAP7_75t_L sdff:SDFHx1_ASAP7_75t_L \
+	buf_slvt:BUFx2_ASAP7_75t_SL hold1:HB1xp67_ASAP7_75t_L hold2:HB2xp67_ASAP7_75t_L
+SPARE_TIE = TIELOx1_ASAP7_75t_L:L
+
 # placement
 FLOW_MODE = flow
 MIN_ROUTING_LAYER = M2

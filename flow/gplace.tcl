@@ -9,6 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD) \
   -skip_io -timing_driven -routability_driven
 
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 save_stage 3_1_gplace

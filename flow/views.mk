@@ -63,11 +63,22 @@ $(firstword $(SCAN_TABLES)): $(VIEWS_STAMPS)/scan_tables
 
 $(lastword $(SCAN_TABLES)): $(firstword $(SCAN_TABLES)) ;
 
+# spare islands with their cells, as the spare check finds them
+SPARE_TABLE := $(VIEWS)/$(TOP)_spares.csv
+$(VIEWS_STAMPS)/spares: $(VIEWS_ODB) FORCE
+	@flow/stamp.sh $@ $(VIEWS_ODB) scripts/check_spares.py "$(OPENROAD_VERSION)" $(call settings,SPARE_CELLS SPARE_TIE SPARE_REACH)
+
+$(SPARE_TABLE): $(VIEWS_STAMPS)/spares
+	@mkdir -p $(VIEWS_LOGS)
+	$(PIN) openroad -python -exit scripts/check_spares.py $(VIEWS_ODB) --table $@ \
+	  > $(VIEWS_LOGS)/spares.log 2>&1 || { grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_LOGS)/spares.log; exit 1; }
+	@tail -1 $(VIEWS_LOGS)/spares.log
+
 VIEW_FILES := $(VIEWS)/$(TOP).lef \
 	$(foreach mode,$(VIEWS_TIMING_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib)) \
 	$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_pins.csv \
 	$(foreach mode,$(MODES),$(VIEWS_SDC)/$(TOP)_$(mode).sdc) \
-	$(PIN_ORDERS) $(SCAN_TABLES)
+	$(PIN_ORDERS) $(SCAN_TABLES) $(SPARE_TABLE)
 
 views: $(VIEW_FILES)
 	@ls -l $^
