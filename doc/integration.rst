@@ -53,10 +53,18 @@ File                             Contents                                       
                                                                                  ``scripts/check_scan.py``
 ``qrd_scan_segments.csv``        one row a clock-branch segment of a chain       ``make views``,
                                                                                  ``scripts/check_scan.py``
+``qrd_spares.csv``               one row a spare cell: island, island centre     ``make views``,
+                                 in um, cell name, kind and cell                 ``scripts/check_spares.py``
 ===============================  ==============================================  ===============================
 
 The scan tables are described in "Production test", section "Scan chain
 tables".
+
+The spare table lists the 12 cells of every spare island (kinds ``inv``,
+``buf``, ``nand2``, ``nor2``, ``xor2``, ``ao21``, ``oa21``, ``sdff``,
+``buf_slvt``, ``hold1``, ``hold2`` and ``tie``).  It is the starting point of
+a metal-only change, and the islands are described in "Floorplan, clocks and
+power", section "Spare cells".
 
 Abstract and layout
 ~~~~~~~~~~~~~~~~~~~

@@ -249,6 +249,84 @@ stage may feed only its second stage and the next scan input, so it never
 ends a chain or launches into a lockup latch; where the order would do that,
 it trades places with the cell before it.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix be made in metal alone, on the base layers of a
+released layout.  They are placed in islands by ``flow/spares.tcl`` after
+global placement and before scan stitching, so that legalization, the tree
+and the chains see them like every other cell.  The islands do not count
+toward the starting utilization, and the outline is that of release 1.0.
+
+A fix in this block is usually a changed condition or select term, an
+inverted or gated enable, or one more state bit.  Each island therefore
+holds one cell of each of these kinds, at sizes that synthesis may use:
+
+==========  =====================  ==============================================
+Kind        Cell                   Use in a fix
+==========  =====================  ==============================================
+inv         INVx1                  inverted condition
+buf         BUFx2                  isolation, a second load on a changed net
+nand2       NAND2x1                gating term
+nor2        NOR2x1                 gating term
+xor2        XOR2x1                 compare, parity, conditional inversion
+ao21        AO21x1                 select term of a mux or an enable
+oa21        OA21x2                 select term of a mux or an enable
+sdff        SDFHx1                 one more state bit, scanned
+buf_slvt    BUFx2 (SLVT)           a patched net across 25 um at speed
+hold1       HB1xp67                hold delay, about 11 ps at FF
+hold2       HB2xp67                hold delay, about 17 ps at FF
+tie         TIELOx1                drives every spare input of the island
+==========  =====================  ==============================================
+
+The delay cells are the kit's hold cells, which the flow already uses for
+hold repair.  They are kept because a patch between two flops next to each
+other can break the +6.2 ps of hold left at FF, and a metal-only change can
+neither add nor resize a cell.  The SLVT buffer drives a patched net that
+runs the whole reach and back (50 um, about 9 fF at 0.17 fF/um) within the
+slew limit.
+
+Every input of a spare gate is on the island's own TIELOx1, never on a rail,
+so that a fix cuts it free in metal.  Gate outputs are left open.  The gates
+and the tie cells are dont_touch, so no repair uses, resizes or removes
+them.  The spare flip-flop has its D input on the tie cell and its clock pin
+on ``clk`` before the tree is built, so the tree builder balances it with
+the free branch, and it is stitched into the chains by placement.  It is
+not dont_touch, because the tree builder stops on a flop that may not be
+touched.  Cells are named ``spare_<island>_<kind>``.
+
+A fix must reach its spare cells in 25 um (Manhattan), so that a patched net
+stays short enough for the cells above.  On a square grid of pitch p the
+farthest point of the core lies p from the nearest grid point, so the pitch
+is 18 um, and the remaining 7 um cover legalization and the islands moved
+off the macros.  Each arm of the L gets its own grid of three rows, 13
+columns in the lower arm and 9 in the upper one.  A grid point on a macro,
+its halo or a macro channel moves to the nearest free row, and is dropped
+where that row already holds an island within half a pitch.  A channel that
+ends on the core edge gets an island at that end, because a cell there is
+28 um or more from any island at the channel's mouth.  Before any cell is
+created, the script measures every row point against the islands and stops
+where one lies farther than 21 um.
+
+=====================================  ====================
+Quantity                               Value
+=====================================  ====================
+grid islands, after moves and drops    63
+islands at closed channel ends         4
+islands                                67
+cells per island                       12
+spare cells                            804
+farthest row point from an island      20.9 um
+=====================================  ====================
+
+The project's spare check (``scripts/check_spares.py``, ``make
+check-spares``) holds every placed functional cell to an island of each kind
+within 25 um, every spare input to its island's tie cell, every spare gate
+output to no load, and every spare flop to ``clk`` through tree buffers
+alone.  ``make check-spares-removed`` runs it on a copy of the database
+without the island at the closed end of a top-edge channel, where it must
+fail.  ``make views`` writes the spare table from the final database.
+
 Power grid
 ----------
 

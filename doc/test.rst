@@ -28,6 +28,13 @@ cycle after the rising edge, that chain shifts one stage fewer than it has
 flops.  The scan shift simulation and the chain balance count it as half a
 stage.
 
+The 67 spare flops (``spare_<island>_sdff``, see "Floorplan, clocks and
+power", section "Spare cells") are scan flops on the free ``clk`` branch with
+their D input tied low.  They are stitched by placement like every other
+flop, so a register that a metal-only change makes from one is already on a
+chain.  In capture each loads 0, and in shift it passes the chain's data
+like any other stage.
+
 In test mode the block behaves as a single clock domain:
 
 * The test clock mux (``u_clk_reset.u_tck_mux``) feeds the TCK branch from
