@@ -142,8 +142,8 @@ export GRT_RESULT := $(lastword $(grt_chain))
 hold_steps := $(shell seq $(words $(HOLD_MODES)))
 $(foreach i,$(hold_steps),$(eval $(call mode_stage,$(word $(i),$(HOLD_MODES)),$(word $(i),$(cts_chain)),$(word $(i),$(wordlist 2,99,$(cts_chain))),placement)))
 $(foreach i,$(hold_steps),$(eval $(call mode_stage,$(word $(i),$(HOLD_MODES)),$(word $(i),$(grt_chain)),$(word $(i),$(wordlist 2,99,$(grt_chain))),global_routing)))
-$(eval $(call stage,grt,$(BUILD)/$(lastword $(cts_chain)).odb,$(SDC_FILES_FLOW) flow/global_route.tcl,5_0_grt,$(GRT_SETTINGS)))
-$(eval $(call stage,grt_final,$(BUILD)/$(lastword $(grt_chain)).odb,$(SDC_FILES_FLOW) flow/global_route.tcl,5_1_grt,$(GRT_SETTINGS)))
+$(eval $(call stage,grt,$(BUILD)/$(lastword $(cts_chain)).odb,$(SDC_FILES_FLOW) flow/global_route.tcl flow/grt_repair.tcl,5_0_grt,$(GRT_SETTINGS)))
+$(eval $(call stage,grt_final,$(BUILD)/$(lastword $(grt_chain)).odb,$(SDC_FILES_FLOW) flow/global_route.tcl flow/grt_repair.tcl,5_1_grt,$(GRT_SETTINGS)))
 $(eval $(call stage,route,$(BUILD)/5_1_grt.odb,,5_2_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER))
 
 # ECO on the routed database: parasitics, the last violations of every mode,

@@ -187,7 +187,9 @@ slew and capacitance with 20% margins on the global route's parasitics,
 because detailed routing lengthens nets, and then setup (10 ps margin) and
 hold (10 ps margin).  After the test modes' hold buffers,
 ``flow/grt_final.tcl`` reads the functional constraints again, repairs what
-the buffers broke, and repairs antennas.  Each mode is then reported on
+the buffers broke with the same sequence (``flow/grt_repair.tcl``, with a
+10% cap on hold buffers where the first pass allows 30%), and repairs
+antennas.  Each mode is then reported on
 ``5_1_grt``, and a hold miss in any mode stops the flow before detailed
 routing, which starts only from a global route without overflow.
 

@@ -10,6 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 source $::env(FLOW_DIR)/global_route.tcl
+source $::env(FLOW_DIR)/grt_repair.tcl
 route_globally congestion_5_0_grt
 
 # timing on the routed estimate
@@ -20,16 +21,8 @@ report_wns -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
-# slew and capacitance with a margin, since detailed routing lengthens nets,
-# then setup and hold
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(REPAIR_SEQUENCE)
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/reports/congestion_5_0_grt_repair.rpt
+repair_global_route congestion_5_0_grt_repair 30
 check_placement -verbose
 global_connect
 

@@ -13,6 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 source $::env(FLOW_DIR)/global_route.tcl
+source $::env(FLOW_DIR)/grt_repair.tcl
 route_globally congestion_5_1_grt
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -20,13 +21,7 @@ report_wns -max
 report_tns -max
 report_wns -min
 report_tns -min
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(REPAIR_SEQUENCE)
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/reports/congestion_5_1_grt_repair.rpt
+repair_global_route congestion_5_1_grt_repair 10
 repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
 global_connect

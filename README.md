@@ -123,8 +123,6 @@ Open (each stands in `signoff/pending` with its figure and cause):
   the chain check and the clock balancing), and in shift the placement
   report leaves 1,375 endpoints behind clock gates held open by `scan_en`
   to sign-off.
-- `flow/grt.tcl` and `flow/grt_final.tcl` repeat most of their repair
-  sequence.
 - The drop's split by layer was measured on the release database only, and
   the flow's IR stage reads the workload's activity from a file that
   sign-off writes in its own format.
