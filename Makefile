@@ -334,3 +334,12 @@ tcl:
 	$(OPENROAD) $(SCRIPT)
 .PHONY: tcl
 include flow/views.mk
+
+# release 1.0's die, rows, macros and signal pins, which the frozen check of
+# later releases compares with; written from that release's final database
+RELEASE_ODB ?= $(BUILD)/6_final.odb
+release-pins: $(RELEASE_ODB)
+	RELEASE_ODB=$(RELEASE_ODB) PINS_DEF=signoff/release-1.0-pins.def \
+	RELEASE_NAME="the final database of release 1.0 (commit bb98fc9)" \
+	$(PIN) openroad -exit -no_init -threads 1 scripts/release_pins.tcl
+.PHONY: release-pins

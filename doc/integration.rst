@@ -318,3 +318,28 @@ pads of the left column overhang the block's left edge by 3 um.  The block's
 static drop holds for this position and these feed points only, and at any
 other offset the grid must be analysed again.  It is the block's own share
 of the drop: the bumps' and the package's share adds to it at chip level.
+
+Releases
+--------
+
+A release is named by its commit.  Release 1.0 is commit ``bb98fc9``, and
+release 1.1 adds spare cells to the same RTL without changing what the
+chip sees of the block: the outline, the signal pins with their edge,
+layer, order and place, the bump position and the views' names stay those
+of release 1.0.
+
+``signoff/release-1.0-pins.def`` holds release 1.0's die, rows, macros and
+signal pins, written from its final database by ``scripts/release_pins.tcl``
+(``make release-pins RELEASE_ODB=...``).  The sign-off configuration's
+``[frozen]`` table compares every later final database with it, keeping
+``pins``, ``pin_order`` and ``outline`` (die and core).  Because the file
+holds no standard cells, the check's figures of added cells and rerouted
+nets count the whole design, and only its three items are judged.
+
+The bump position is not in the database.  It is set by ``BUMP_ORIGIN``
+(5.0, 9.5 um), ``BUMP_PITCH`` (50 um) and ``BUMP_SIZE`` (16 um) in
+``flow/config.mk`` and by the ``[power]`` feed points of the sign-off
+configuration, which the IR stage derives again from the database and
+stops on when they differ.  A later release keeps the position when
+``git diff bb98fc9 -- flow/config.mk signoff/qrd.toml`` changes neither the
+three settings nor the ``[power]`` sources.

@@ -27,6 +27,13 @@ sdc = ["constraints/shift.sdc", "constraints/ports.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc", "constraints/ports.sdc"]
 
+# release 1.0's die, rows and signal pins (scripts/release_pins.tcl), which
+# every later release keeps
+[frozen]
+start = "signoff/release-1.0-pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "integration placed release 1.0; later releases keep its outline and pins"
+
 # the kit's register files with our own models; power reads a view without the
 # kit's internal power, made by 'make macro-views', and adds the specified figure
 [[macro]]

@@ -158,6 +158,7 @@ every stage writes; it may be a link to a cache folder.
 | `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, and then the scan-shift power check, which reads the workload's activity that sign-off counts |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
 | `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, and the scan chain tables in `build/views/` |
+| `make release-pins RELEASE_ODB=...` | rewrites `signoff/release-1.0-pins.def`, the die, rows, macros and signal pins of release 1.0's final database, which the sign-off frozen check holds later releases to |
 | `make check-views` | the written SDC read back beside the views alone, and the pin orders against the LEF |
 | `python3 -m pytest -q model` | the reference model's tests |
 | `tests/unit/run.sh`, `tests/bist/run.sh` | unit benches of the arithmetic and of the BIST and TAP |
