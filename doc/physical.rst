@@ -33,19 +33,22 @@ H is a multiple of 1.62 um, so that H/2 is a whole number of rows and W/3 a
 whole number of sites, and every edge of the L lies on the row and site
 grid.  ``flow/floorplan.tcl`` sizes H from the netlist at the specification's
 54% of the core for cells and macros together, and takes it to the nearest
-step, so that the die keeps within the outline at that utilization.
+step, so that the die keeps within the outline at that utilization.  The
+figures below are those of release 1.0 (``runs/release-1.0.rst``), whose
+floorplan read the netlist with its scan flops swapped in.
 
 =====================================  ====================
-Quantity                               Value
+Quantity                               Release 1.0
 =====================================  ====================
-die W x H                              239.76 x 119.88 um
-notch (W/3 x H/2)                      79.92 x 59.94 um
-inside corner of the die               (159.84, 59.94) um
+die W x H                              243.0 x 121.5 um
+notch (W/3 x H/2)                      81.0 x 60.75 um
+inside corner of the die               (162.0, 60.75) um
 core margin m                          2.16 um
-core of the L                          22,417 um2
-standard cells at synthesis (LEF)      9,257 um2
+core of the L                          23,047.8 um2
+standard cells at the floorplan (LEF)  9,871.5 um2
 macros (nine 64x64, two 128x64)        2,668.5 um2
-starting utilization                   53.2%
+utilization at the floorplan           54.4%
+utilization placed (taps, no fill)     56.6%
 =====================================  ====================
 
 Macros

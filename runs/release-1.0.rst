@@ -105,7 +105,9 @@ hop, ``u_param_unit.shift_a_pipe[0][32]`` to the SI pin of
 ``u_lane_math.g_product[7].u_mult.sum_high[3]`` at FF.
 
 Other figures: die 243.0 x 121.5 um (29,524.5 um2) with an 81.0 x 60.75
-um notch; 54.4% of the L at the floorplan and 56.6% placed, fill aside;
+um notch; 54.4% of the L at the floorplan (9,871.5 um2 of cells with
+their scan flops and 2,668.5 um2 of macros on 23,047.8 um2 of core) and
+56.6% placed, fill aside;
 73,559 cells at synthesis (8,059 flops) and 68,002 in sign-off's count,
 buffers and ties aside; static drop 1.41% on VDD (9.86 mV at
 ``u_matrix[1]``) and 1.22% on VSS, at 70.1 mW on the workload at TT;
