@@ -10,8 +10,8 @@ neighbouring detection slot, which applies them to received symbols.
 
 The block is one flat level in ASAP7 with a single core clock ``clk`` at
 941 ps (1.0625 GHz) at the SS corner, 0.63 V and 100 C.  It holds about
-48,000 placed instances and ``SLOTS + 3`` two-port register-file macros
-(11 at the planned ``SLOTS`` of 8).  Production test is built in: full
+73,000 synthesized and 76,000 placed cells and ``SLOTS + 3`` two-port
+register-file macros (11 at ``SLOTS`` = 8).  Production test is built in: full
 scan with 12 chains, memory BIST that runs March C- on every macro at core
 speed, and an IEEE 1149.1-style TAP that the chip daisy-chains.
 
@@ -99,9 +99,22 @@ clock, reset and test       reset synchronizers, clock gates, test clock
 wrappers                    mux, lockup latches
 ==========================  ==================================================
 
-``SLOTS`` is the sizing parameter.  It was set once, after the first
-synthesis, to bring the instance count nearest 48,000, and every other
-size follows from it.
+``SLOTS`` is the sizing parameter, and every other size follows from it.
+The plan was to set it once, after the first synthesis, to bring the block
+nearest 48,000 placed instances.  That synthesis (``runs/synth-trial.rst``)
+gave 71,800 to 74,100 cells for any ``SLOTS`` from 6 to 10, because the
+parameter unit and the lane came out near twice their estimate and one slot
+costs only about 576 cells.  No ``SLOTS`` reaches the plan's size, so the
+planned size was corrected instead: about 73,000 cells at synthesis and
+about 76,000 placed, taps, fill and decap cells aside, which allows for the
+buffers, clock tree and repair that placement adds in this kit.
+
+``SLOTS`` = 6 would have come nearest the old figure, 1,150 cells (1.6%)
+below 8 slots.  The cycle-accurate run of the RTL ("Core", Throughput) gave
+398 cycles per matrix at 6 slots, which leaves 0.5% of the 400-cycle target
+for port stalls and later changes, and 367 cycles at 8 slots.  ``SLOTS`` is
+therefore 8, which also keeps the 11 macros and the floorplan of four
+matrix pairs.
 
 Memories
 --------
