@@ -164,6 +164,13 @@ every stage writes; it may be a link to a cache folder.
 | `python3 -m pytest -q model` | the reference model's tests |
 | `tests/unit/run.sh`, `tests/bist/run.sh` | unit benches of the arithmetic and of the BIST and TAP |
 
+A release is named by its commit, never by a tag.  Release 1.0 is rebuilt
+from a fresh clone with its build folder linked to an empty folder:
+
+    git checkout bb98fc9
+    ln -sfn /path/to/empty/folder build
+    make -j4 signoff THREADS=8
+
 A stage is redone when the content of its inputs changes.  `make -j4
 signoff THREADS=8` took 3 h 3 min for release 1.0, 1 h 19 min of it in
 detailed routing (25.6 GB at its peak, so only one fits this machine at a
