@@ -284,6 +284,74 @@ sign-off.  Each row is a miss or a weakness that the review could show.
        trace stays in three places (open)
      - the floorplan check of the closing run
 
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+The plan's section on the releases after release 1.0 (spare cells in
+release 1.1, a functional change in metal alone in release 1.2) was
+reviewed once against the requirements, the plan and release 1.0's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare flip-flops left off the scan chains fail the chain check of
+       release 1.1, and a register made from one in release 1.2 is
+       unscanned and unknown in test.
+     - serious
+     - spare flip-flops are scan flip-flops, stitched into the 12 chains
+       by placement like every other flip-flop
+     - the chain check and the scan shift simulation of release 1.1,
+       chains within 8 flops
+   * - E2
+     - On a 25 um grid the farthest cell is already 25 um (Manhattan) from
+       a grid point before any island moves off a macro, and a cell at the
+       closed end of a top-edge channel is at least 28 um from an island
+       at its mouth.
+     - serious
+     - about 70 islands on an 18 um grid, with islands beside the closed
+       ends of the macro channels
+     - the spare-reach check on release 1.1, seen to fail once with an
+       island removed
+   * - E3
+     - A patch of a spare gate and 25 um of wire can break the +6.2 ps
+       hold or the 309.7 ps slew, and the flow's ECO stage repairs with
+       SLVT swaps and new delay cells, which change the base layers.
+     - serious
+     - each island has two hold delay cells and an SLVT buffer; release
+       1.2 repairs with spare cells and wiring only, and routes the
+       patched nets with every other net held
+     - release 1.2's [frozen] check with ``base_layers`` kept, and its
+       slack and electrical checks; open, release 1.2 has not been made
+   * - E4
+     - With the changed RTL as the design's RTL the base would be
+       resynthesized from it, and a later change to the flow or the
+       thread count rebuilds another base, so [frozen] would compare with
+       a layout other than release 1.1's.
+     - serious
+     - the base rebuilds with release 1.1's RTL and flow, and the build
+       stops when its final netlist or DEF differs from release 1.1's
+       recorded checksums
+     - the checksum comparison in release 1.2's build, seen to fail once
+       on a changed base; open, release 1.2 has not been made
+   * - E5
+     - The difference of two resynthesized netlists has new gate and net
+       names and thousands of changed gates, and none of its nets exists
+       in the routed database.
+     - moderate
+     - an equivalence run of release 1.1's final netlist against the
+       resynthesized RTL lists the changed registers and outputs, and the
+       patch is the smallest logic on the final netlist that gives them
+       their new inputs
+     - signoff equiv against the resynthesized RTL of release 1.2; open,
+       release 1.2 has not been made
+
 Status
 ------
 
@@ -336,4 +404,6 @@ C7      rtl proves 8,277 of 8,281 registers and every macro input; 4
 C8      54.4% at the floorplan, die 29,524.5 um2 against the goal of 29,620
 C9      scan-shift power 35.6 mW against the workload's 67.7 mW
 C10     open: the clock-gate trace is still computed three times
+E1, E2  open: release 1.1, which adds the spare cells, has not been built
+E3-E5   open: release 1.2, the metal-only change, has not been made
 ======  ==================================================================
