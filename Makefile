@@ -295,7 +295,8 @@ sim-bist: $(SIM_NETLIST)
 
 # sign-off: the layout to GDS, the project's own checks on the final database
 # and netlist, each logged under build/checks, then every check of signoff.
-# A failed own check does not stop the others or signoff, but fails the target
+# A failed own check does not stop the others or signoff, but fails the target.
+# The worst paths are printed for the record and take no part in the verdict
 OWN_CHECKS := check-floorplan check-scan check-cells sim-scan sim-reset sim-bist check-views
 # the scan-shift power check reads the workload's activity, which sign-off's
 # power check writes, so it runs after signoff
@@ -312,6 +313,9 @@ signoff: $(BUILD)/6_final.gds $(REPORTS)/6_final.png macro-views views
 	@$(call own_checks,$(OWN_CHECKS)) | tee build/checks/summary.txt
 	$(PIN) signoff run signoff/qrd.toml --record -j $(THREADS); echo $$? > build/checks/signoff.status
 	@$(call own_checks,$(OWN_CHECKS_AFTER)) | tee -a build/checks/summary.txt
+	@$(MAKE) --no-print-directory worst-paths > build/checks/worst-paths.log 2>&1 \
+	  && column -t -s "$$(printf '\t')" $(REPORTS)/worst_paths.tsv \
+	  || echo "worst paths: not written (build/checks/worst-paths.log)"
 	@test "$$(cat build/checks/signoff.status)" = 0
 	@! grep -q FAIL build/checks/summary.txt
 
@@ -334,6 +338,32 @@ tcl:
 	$(OPENROAD) $(SCRIPT)
 .PHONY: tcl
 include flow/views.mk
+
+# worst paths of the final database for the release record, on the final
+# layout's SPEF: setup at SS in the modes at speed, hold at FF in every mode,
+# each mode and corner in a session of its own
+WORST_ODB ?= $(BUILD)/6_final.odb
+WORST_SPEF ?= $(VIEWS)/$(TOP).spef
+WORST_SETUP_MODES := func bist tap
+define worst_paths
+$(REPORTS)/worst_$(1)_$(2).tsv: $(WORST_ODB) $(WORST_SPEF) scripts/worst_paths.tcl flow/common.tcl $(call mode_sdc,$(1)) \
+	$(LIBS_$(call upper,$(2)))
+	@mkdir -p $(REPORTS) $(LOGS)
+	PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_DELAY=$(3) PATHS_ODB=$(WORST_ODB) PATHS_SPEF=$(WORST_SPEF) PATHS_REPORT=$$@ \
+	$(PIN) openroad -exit -no_init -threads 1 -log $(LOGS)/worst_$(1)_$(2).log scripts/worst_paths.tcl
+endef
+upper = $(shell echo $(1) | tr a-z A-Z)
+$(foreach mode,$(WORST_SETUP_MODES),$(eval $(call worst_paths,$(mode),ss,max)))
+$(foreach mode,$(MODES),$(eval $(call worst_paths,$(mode),ff,min)))
+WORST_PARTS := $(foreach mode,$(WORST_SETUP_MODES),$(REPORTS)/worst_$(mode)_ss.tsv) \
+	$(foreach mode,$(MODES),$(REPORTS)/worst_$(mode)_ff.tsv)
+
+$(REPORTS)/worst_paths.tsv: $(WORST_PARTS)
+	printf 'mode\tcorner\tcheck\tstartpoint\tendpoint\tslack_ps\tstages\n' | cat - $^ > $@
+
+worst-paths: $(REPORTS)/worst_paths.tsv
+	@column -t -s "$$(printf '\t')" $<
+.PHONY: worst-paths
 
 # release 1.0's die, rows, macros and signal pins, which the frozen check of
 # later releases compares with; written from that release's final database

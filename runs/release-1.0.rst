@@ -120,6 +120,73 @@ registers and 1,588 of 1,588 macro inputs proved; coverage 100% of lines
 and 99.6% of branches; 29 of 30 mutants and 20 of 20 in control; BIST in
 2,565 core cycles on the final netlist with every injected fault reported.
 
+Worst paths
+-----------
+
+``make worst-paths`` (``scripts/worst_paths.tcl``, added after the
+release) was run on release 1.0's final database and its extracted
+``qrd.spef``, one OpenROAD session for each mode and corner, 4 min at three
+sessions in parallel.  Its worst slacks agree with the figures above:
++16.6 ps for setup at SS in func, bist and tap, and +6.2 ps for hold at FF
+in every mode.  Stages are the cells with an output on the data path,
+counting the launching register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Check
+     - Startpoint
+     - Endpoint
+     - Slack (ps)
+     - Stages
+   * - func, bist, tap
+     - setup, SS
+     - ``u_param_unit.over_im_12[6]``
+     - ``u_param_unit.u_s_ri.sum_high[10]``
+     - +16.6
+     - 15
+   * - func, bist, tap
+     - setup, SS
+     - ``u_read_path.pu_in_valid``
+     - ``u_param_unit.u_square_im.carry[17]``
+     - +18.8
+     - 19
+   * - func, tap
+     - setup, SS
+     - ``opnd_tag[3]``
+     - ``u_slot[2].u_context.sat``
+     - +19.8
+     - 14
+   * - bist
+     - setup, SS
+     - ``u_param_unit.over_re_12[9]``
+     - ``u_param_unit.u_s_rr.sum_high[22]``
+     - +20.6
+     - 17
+   * - every mode
+     - hold, FF
+     - ``u_param_unit.shift_a_pipe[0][32]``
+     - ``u_lane_math.g_product[7].u_mult.sum_high[3]`` (SI)
+     - +6.2
+     - 1
+   * - every mode
+     - hold, FF
+     - ``u_matrix[7].u_ram.u_collar.expect_odd_q``
+     - ``u_matrix[6].u_ram.u_collar.write_q`` (SI)
+     - +6.4
+     - 1
+   * - every mode
+     - hold, FF
+     - ``u_param_fifo.bank_wr_data[6]``
+     - ``u_param_fifo.bank_wr_data[5]`` (SI)
+     - +6.4
+     - 1
+
+The three worst hold paths are scan hops from a flop's QN straight into
+the next flop's SI.  They are the same in every mode, func included, where
+``scan_en`` is held at 0.
+
 Views
 -----
 

@@ -1,0 +1,49 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# one corner a session, so that the port budgets follow the mean clock
+# arrival of that corner alone
+set mode $::env(PATHS_MODE)
+set corner $::env(PATHS_CORNER)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(LIBS_[string toupper $corner]) {
+  read_liberty $lib
+}
+read_db $::env(PATHS_ODB)
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_mode_sdc $mode
+set_propagated_clock [all_clocks]
+
+# cells with an output on the data path, the launching register included;
+# the path's pins run on into the clock tree, so they are cut at the
+# startpoint
+proc path_stages {path_end} {
+  set pins [[$path_end path] pins]
+  set names [lmap pin $pins {get_full_name $pin}]
+  set start [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
+  set end [lsearch -exact $names [get_full_name [get_property $path_end endpoint]]]
+  if {$start < 0 || $end < 0} {
+    error "path ends are not on the path's pins: [lindex $names 0]"
+  }
+  set cells {}
+  foreach pin [lrange $pins [expr {min($start, $end)}] [expr {max($start, $end)}]] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [$pin is_driver]} {
+      dict set cells [get_full_name $inst] 1
+    }
+  }
+  return [dict size $cells]
+}
+
+set check [dict get {max setup min hold} $::env(PATHS_DELAY)]
+set out [open $::env(PATHS_REPORT) w]
+set ends [find_timing_paths -path_delay $::env(PATHS_DELAY) -sort_by_slack \
+  -group_path_count 3 -endpoint_path_count 1]
+foreach path_end [lrange $ends 0 2] {
+  puts $out [join [list $mode $corner $check \
+    [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]] \
+    [format %.1f [expr {[$path_end slack] * 1e12}]] \
+    [path_stages $path_end]] "\t"]
+}
+close $out

@@ -156,9 +156,10 @@ every stage writes; it may be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the lock, design, bench, coverage and mutant checks of `signoff`, the model tests, the flow through placement with its reports, the floorplan, scan-chain and cell checks, and `signoff run --early` on the placed database |
-| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, and then the scan-shift power check, which reads the workload's activity that sign-off counts |
+| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, then the scan-shift power check, which reads the workload's activity that sign-off counts, and last the worst paths (`make worst-paths`), which take no part in the verdict |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
 | `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, and the scan chain tables in `build/views/` |
+| `make worst-paths` | the three worst setup paths at SS in func, bist and tap and the three worst hold paths at FF in every mode, from the final database and its SPEF, each with its startpoint, endpoint, slack and stages (`build/flow/reports/worst_paths.tsv`); `make signoff` prints it |
 | `make release-pins RELEASE_ODB=...` | rewrites `signoff/release-1.0-pins.def`, the die, rows, macros and signal pins of release 1.0's final database, which the sign-off frozen check holds later releases to |
 | `make check-views` | the written SDC read back beside the views alone, and the pin orders against the LEF |
 | `python3 -m pytest -q model` | the reference model's tests |
