@@ -187,6 +187,29 @@ The three worst hold paths are scan hops from a flop's QN straight into
 the next flop's SI.  They are the same in every mode, func included, where
 ``scan_en`` is held at 0.
 
+Frozen outline and pins
+-----------------------
+
+``signoff/release-1.0-pins.def`` was written from release 1.0's final
+database by ``make release-pins`` (commit ``8abdcd8``), and
+``signoff run signoff/qrd.toml --only frozen`` was run against it twice.
+On release 1.0's own ``6_final.odb`` it passed, and on a scratch copy in
+which ``op_code[0]`` was moved 2.88 um down the left edge it failed:
+
+::
+
+   PASS  frozen       3 of 3 items passed, 123 s
+
+   FAIL  frozen       1 of 3 items passed, 114 s
+           fail pins: 1 changes: op_code[0] (was M4 0.0 73.392 0.3 73.416, is M4 0.0 70.512 0.3 70.536)
+           fail pin_order: 3 changes: op_code[0] (was left edge after op_code[1], is left edge after op_code[6]), ...
+
+The start holds no standard cells, so the check's figures count the whole
+design as added (76,222 cells, 76,923 nets rerouted).  The bump position
+is not in the database and was compared in git: ``BUMP_*`` in
+``flow/config.mk`` and the ``[power]`` sources in ``signoff/qrd.toml`` are
+those of ``bb98fc9``.
+
 Views
 -----
 

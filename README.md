@@ -99,6 +99,11 @@ Closed:
 - Release 1.0 at commit `bb98fc9`: one `make signoff` from an empty build
   folder, SIGNOFF PASS, with its record, views and own checks
   (`runs/release-1.0.rst`).
+- A `[frozen]` table in the sign-off configuration that holds later
+  releases to release 1.0's outline, pins and pin order
+  (`signoff/release-1.0-pins.def`, `doc/integration.rst`), and a list of
+  the worst paths of every mode for the release record (`make
+  worst-paths`).
 - The project's own checks, each seen to fail once on a bad input, run in
   `make signoff`: floorplan, chains, cells, scan-shift power, the written
   SDC read back, the pin orders against the LEF, and the scan shift,
