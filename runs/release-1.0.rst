@@ -105,7 +105,9 @@ hop, ``u_param_unit.shift_a_pipe[0][32]`` to the SI pin of
 ``u_lane_math.g_product[7].u_mult.sum_high[3]`` at FF.
 
 Other figures: die 243.0 x 121.5 um (29,524.5 um2) with an 81.0 x 60.75
-um notch; 54.4% of the L at the floorplan and 56.6% placed, fill aside;
+um notch; 54.4% of the L at the floorplan (9,871.5 um2 of cells with
+their scan flops and 2,668.5 um2 of macros on 23,047.8 um2 of core) and
+56.6% placed, fill aside;
 73,559 cells at synthesis (8,059 flops) and 68,002 in sign-off's count,
 buffers and ties aside; static drop 1.41% on VDD (9.86 mV at
 ``u_matrix[1]``) and 1.22% on VSS, at 70.1 mW on the workload at TT;
@@ -117,6 +119,96 @@ open; 0 router violations and nothing above M7; rtl 8,277 of 8,281
 registers and 1,588 of 1,588 macro inputs proved; coverage 100% of lines
 and 99.6% of branches; 29 of 30 mutants and 20 of 20 in control; BIST in
 2,565 core cycles on the final netlist with every injected fault reported.
+
+Worst paths
+-----------
+
+``make worst-paths`` (``scripts/worst_paths.tcl``, added after the
+release) was run on release 1.0's final database and its extracted
+``qrd.spef``, one OpenROAD session for each mode and corner, 4 min at three
+sessions in parallel.  Its worst slacks agree with the figures above:
++16.6 ps for setup at SS in func, bist and tap, and +6.2 ps for hold at FF
+in every mode.  Stages are the cells with an output on the data path,
+counting the launching register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Check
+     - Startpoint
+     - Endpoint
+     - Slack (ps)
+     - Stages
+   * - func, bist, tap
+     - setup, SS
+     - ``u_param_unit.over_im_12[6]``
+     - ``u_param_unit.u_s_ri.sum_high[10]``
+     - +16.6
+     - 15
+   * - func, bist, tap
+     - setup, SS
+     - ``u_read_path.pu_in_valid``
+     - ``u_param_unit.u_square_im.carry[17]``
+     - +18.8
+     - 19
+   * - func, tap
+     - setup, SS
+     - ``opnd_tag[3]``
+     - ``u_slot[2].u_context.sat``
+     - +19.8
+     - 14
+   * - bist
+     - setup, SS
+     - ``u_param_unit.over_re_12[9]``
+     - ``u_param_unit.u_s_rr.sum_high[22]``
+     - +20.6
+     - 17
+   * - every mode
+     - hold, FF
+     - ``u_param_unit.shift_a_pipe[0][32]``
+     - ``u_lane_math.g_product[7].u_mult.sum_high[3]`` (SI)
+     - +6.2
+     - 1
+   * - every mode
+     - hold, FF
+     - ``u_matrix[7].u_ram.u_collar.expect_odd_q``
+     - ``u_matrix[6].u_ram.u_collar.write_q`` (SI)
+     - +6.4
+     - 1
+   * - every mode
+     - hold, FF
+     - ``u_param_fifo.bank_wr_data[6]``
+     - ``u_param_fifo.bank_wr_data[5]`` (SI)
+     - +6.4
+     - 1
+
+The three worst hold paths are scan hops from a flop's QN straight into
+the next flop's SI.  They are the same in every mode, func included, where
+``scan_en`` is held at 0.
+
+Frozen outline and pins
+-----------------------
+
+``signoff/release-1.0-pins.def`` was written from release 1.0's final
+database by ``make release-pins`` (commit ``8abdcd8``), and
+``signoff run signoff/qrd.toml --only frozen`` was run against it twice.
+On release 1.0's own ``6_final.odb`` it passed, and on a scratch copy in
+which ``op_code[0]`` was moved 2.88 um down the left edge it failed:
+
+::
+
+   PASS  frozen       3 of 3 items passed, 123 s
+
+   FAIL  frozen       1 of 3 items passed, 114 s
+           fail pins: 1 changes: op_code[0] (was M4 0.0 73.392 0.3 73.416, is M4 0.0 70.512 0.3 70.536)
+           fail pin_order: 3 changes: op_code[0] (was left edge after op_code[1], is left edge after op_code[6]), ...
+
+The start holds no standard cells, so the check's figures count the whole
+design as added (76,222 cells, 76,923 nets rerouted).  The bump position
+is not in the database and was compared in git: ``BUMP_*`` in
+``flow/config.mk`` and the ``[power]`` sources in ``signoff/qrd.toml`` are
+those of ``bb98fc9``.
 
 Views
 -----

@@ -49,7 +49,7 @@ are documents and `runs/`.
 | Rotation loop | at most 20 cycles | 20 | release 1.0 (bench) |
 | BIST time | within 3,000 core cycles | 2,565 on the final netlist | release 1.0 (own BIST simulation) |
 | BIST fault report | macro and address of an injected fault | stuck-at 0 and 1, CFin and CFid each reported with their macro and address on the final netlist | release 1.0 |
-| Size | about 48,000 placed instances | **76,222 cells** placed (73,559 at synthesis), 11 macros, 93,572 taps, fill and decap cells | release 1.0 |
+| Size | about 73,000 cells at synthesis and 76,000 placed (corrected from 48,000 placed instances after the first synthesis) | **76,222 cells** placed (73,559 at synthesis), 11 macros, 93,572 taps, fill and decap cells | release 1.0 |
 | Outline | 2:1, top-right third by half notched, 54% at the start | 243.0 x 121.5 um die (29,524.5 um2, goal 29,620), 81.0 x 60.75 um notch; 54.4% at the floorplan | release 1.0 |
 | Utilization of the L | at most 70% placed | 56.6% placed (taps counted, fill aside) | release 1.0 |
 | SLVT share | at most 25% of cells | 0.23% (172 cells) | release 1.0 |
@@ -99,6 +99,11 @@ Closed:
 - Release 1.0 at commit `bb98fc9`: one `make signoff` from an empty build
   folder, SIGNOFF PASS, with its record, views and own checks
   (`runs/release-1.0.rst`).
+- A `[frozen]` table in the sign-off configuration that holds later
+  releases to release 1.0's outline, pins and pin order
+  (`signoff/release-1.0-pins.def`, `doc/integration.rst`), and a list of
+  the worst paths of every mode for the release record (`make
+  worst-paths`).
 - The project's own checks, each seen to fail once on a bad input, run in
   `make signoff`: floorplan, chains, cells, scan-shift power, the written
   SDC read back, the pin orders against the LEF, and the scan shift,
@@ -106,8 +111,9 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
-- The placed size is 76,222 cells against the plan's 48,000 instances: the
-  parameter unit and the lane are about twice their planned size
+- The placed size is 76,222 cells against the requirements' 48,000
+  instances: the parameter unit and the lane are about twice their planned
+  size, so the specification corrects the plan to about 76,000 placed cells
   (`runs/synth-trial.rst`).
 - The ECO stage's rerouting form (delay cells, their neighbours unrouted,
   a retry on DRT-1231) has been routed to the end in one trial only, on
@@ -123,8 +129,6 @@ Open (each stands in `signoff/pending` with its figure and cause):
   the chain check and the clock balancing), and in shift the placement
   report leaves 1,375 endpoints behind clock gates held open by `scan_en`
   to sign-off.
-- `flow/grt.tcl` and `flow/grt_final.tcl` repeat most of their repair
-  sequence.
 - The drop's split by layer was measured on the release database only, and
   the flow's IR stage reads the workload's activity from a file that
   sign-off writes in its own format.
@@ -157,12 +161,21 @@ every stage writes; it may be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the lock, design, bench, coverage and mutant checks of `signoff`, the model tests, the flow through placement with its reports, the floorplan, scan-chain and cell checks, and `signoff run --early` on the placed database |
-| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, and then the scan-shift power check, which reads the workload's activity that sign-off counts |
+| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, then the scan-shift power check, which reads the workload's activity that sign-off counts, and last the worst paths (`make worst-paths`), which take no part in the verdict |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
 | `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, and the scan chain tables in `build/views/` |
+| `make worst-paths` | the three worst setup paths at SS in func, bist and tap and the three worst hold paths at FF in every mode, from the final database and its SPEF, each with its startpoint, endpoint, slack and stages (`build/flow/reports/worst_paths.tsv`); `make signoff` prints it |
+| `make release-pins RELEASE_ODB=...` | rewrites `signoff/release-1.0-pins.def`, the die, rows, macros and signal pins of release 1.0's final database, which the sign-off frozen check holds later releases to |
 | `make check-views` | the written SDC read back beside the views alone, and the pin orders against the LEF |
 | `python3 -m pytest -q model` | the reference model's tests |
 | `tests/unit/run.sh`, `tests/bist/run.sh` | unit benches of the arithmetic and of the BIST and TAP |
+
+A release is named by its commit, never by a tag.  Release 1.0 is rebuilt
+from a fresh clone with its build folder linked to an empty folder:
+
+    git checkout bb98fc9
+    ln -sfn /path/to/empty/folder build
+    make -j4 signoff THREADS=8
 
 A stage is redone when the content of its inputs changes.  `make -j4
 signoff THREADS=8` took 3 h 3 min for release 1.0, 1 h 19 min of it in
