@@ -34,7 +34,7 @@ export SCAN_CHAINS SCAN_STRIPES SCAN_EDGE_BAND SCAN_GROUP_PITCH SCAN_LONG_HOP SC
 export FLOW_MODE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD
 export CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN HOLD_CELLS
 export CTS_MACRO_BUFFER CTS_MACRO_BUFFER_OFFSET CTS_MACRO_DELAY CTS_TAP_REACH CTS_TAP_WIRE CTS_TAP_PENALTY CTS_TAP_PASSES
-export ROUTING_ADJUSTMENT SLEW_MARGIN CAP_MARGIN FILL_CELLS GATES_OPEN_MODES MODES
+export ROUTING_ADJUSTMENT SLEW_MARGIN CAP_MARGIN FILL_CELLS MODES
 export ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_DELAYS ECO_NEIGHBOUR_REACH MAX_SLEW
 export PORT_BUFFER SETUP_MARGIN REPAIR_SEQUENCE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 export SDC_FILES_FLOW := $(call mode_sdc,flow)
@@ -54,11 +54,15 @@ all: place reports
 
 settings = $(foreach name,$(1),"$(name)=$($(name))")
 
-# run-time copies of the kit's Liberty, unpacked
+# run-time copies of the kit's Liberty, unpacked. The clock gates' falling-only
+# CLK to GCLK arc loses its condition, because where it is true (SE or ENA held
+# at 1) OpenSTA drops the default arc, the only one with a rising edge, and the
+# registers behind the open gate get no clock. Sign-off mends the kit alike
 $(LIB)/%.lib:
 	@mkdir -p $(@D)
 	src=$$(ls $(LIB_SOURCE)/asap7sc7p5t_$*_nldm_*.lib*) && \
-	case $$src in *.gz) gzip -dc $$src > $@ ;; *) cp $$src $@ ;; esac
+	case $$src in *.gz) gzip -dc $$src ;; *) cat $$src ;; esac | \
+	perl -0pe 's/(combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n/$$1/g' > $@
 
 # macro views for power, without the kit's internal power
 $(BUILD)/macros/%_nopower.lib: $(LIB_SOURCE)/%.lib flow/macro_view.py
@@ -200,7 +204,7 @@ SDC_UNMATCHED := STA-036[0-9]|STA-047[0-9]|not found
 define timing_report
 $(STAMPS)/timing_$(1): $(BUILD)/3_2_place.odb FORCE
 	@flow/stamp.sh $$@ $(BUILD)/3_2_place.odb flow/report.tcl $(STAGE_COMMON) $(call mode_sdc,$(1)) \
-	$(call settings,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER GATES_OPEN_MODES)
+	$(call settings,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(REPORTS)/timing_$(1).txt: $(STAMPS)/timing_$(1)
 	@mkdir -p $(REPORTS)
@@ -216,7 +220,7 @@ $(foreach mode,$(MODES),$(eval $(call timing_report,$(mode))))
 define grt_report
 $(STAMPS)/timing_5_1_grt_$(1): $(BUILD)/5_1_grt.odb FORCE
 	@flow/stamp.sh $$@ $(BUILD)/5_1_grt.odb flow/report.tcl $(STAGE_COMMON) $(call mode_sdc,$(1)) \
-	$(call settings,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER GATES_OPEN_MODES)
+	$(call settings,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER)
 
 $(REPORTS)/timing_5_1_grt_$(1).txt: $(STAMPS)/timing_5_1_grt_$(1)
 	@mkdir -p $(REPORTS)

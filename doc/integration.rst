@@ -94,14 +94,16 @@ analysis, or on ``op_code[11:4]``, which nothing reads.  In ``shift`` and
 final gates of the ready and valid outputs directly and these outputs carry
 a combinational arc from ``rst_n``.
 
-The ``shift`` model has no arcs on ``scan_in[6]``, ``scan_out[5]`` and most
-``opnd_data`` inputs.  Their flops sit behind clock gates that ``scan_en``
-holds open, and OpenSTA propagates no clock through a gate whose enable is
-constant.  The ``capture`` model times the same ports through the same
-gates, and its setup and hold figures for ``scan_in[6]`` and
-``scan_out[5]`` apply in shift as well.  The register-file macros have a
-typical view only, so the figures of every path through a macro are
-estimates at both corners.
+In ``shift`` every clock gate is held open by ``scan_en``, and the flops
+behind the gates (on ``scan_in[6]``, ``scan_out[5]`` and most ``opnd_data``
+inputs) are timed through the open gates like every other flop.  With the
+kit's own Liberty, OpenSTA passes no rising clock edge through a gate held
+open, so the flow reads a copy with one arc condition of the clock gate
+cells left out ("Floorplan, clocks and power", section "Repair by mode and
+routing").  A chip that times the block's netlist flat in shift needs the
+same copy, or it will find those flops unclocked.  The register-file
+macros have a typical view only, so the figures of every path through a
+macro are estimates at both corners.
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~

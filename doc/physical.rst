@@ -181,6 +181,14 @@ session cannot change its constraints (``read_sdc`` only adds), so
 (capture, then shift) in a session of its own, once after the tree on
 placement estimates and once after global routing on its parasitics.
 
+In shift, ``scan_en`` holds every clock gate open.  The kit's clock gate
+cells have a falling-only clock arc whose condition is then true, and
+OpenSTA drops the default arc, the only one with a rising edge, when a
+conditional arc between the same pins is enabled.  The flow's run-time
+copies of the kit's Liberty leave that condition out, as sign-off's do, so
+that the registers behind the gates are timed and repaired in shift like
+every other register.
+
 Global routing (``flow/grt.tcl``) holds back capacity on each layer for pin
 access and vias (0.5 on M2, 0.4 on M3, 0.3 on M4, 0.2 above), then repairs
 slew and capacitance with 20% margins on the global route's parasitics,

@@ -147,7 +147,6 @@ ECO_NEIGHBOUR_REACH = 1.0
 FILL_CELLS = $(foreach vt,$(VT_PLACE),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
 	$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
 
-# modes and their constraints; in shift every clock gate is held open by scan_en
+# modes and their constraints
 MODES = func bist tap shift capture
-GATES_OPEN_MODES = shift
 SDC_SHARED = constraints/ports.sdc

@@ -35,55 +35,6 @@ sta::redirect_file_end
 # an endpoint that no constraint reaches fails the stage, as does an unclocked
 # register or a loop; check_setup also lists endpoints that only a set_max_delay
 # bounds, so each listed pin is timed again here
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in
-# shift the gated branches' registers, and what they launch into, go
-# untimed here; sign-off times them. Such endpoints are counted apart
-proc behind_gate {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {[string match SDF* $master] || [string match DLL* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return 0
-    }
-  }
-  return 0
-}
-
-proc gated_endpoint {name} {
-  set block [ord::get_db_block]
-  if {[regexp {^(.*)/([A-Za-z0-9]+)$} $name -> inst_name pin]} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-      return 0
-    }
-    if {[behind_gate [[$inst findITerm CLK] getNet]]} {
-      return 1
-    }
-    set source [[$inst findITerm $pin] getNet]
-    return [behind_gate $source]
-  }
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    return 0
-  }
-  behind_gate [$bterm getNet]
-}
-
-set gated 0
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops
 set listed [split [string trim [sta::redirect_string_end]] "\n"]
@@ -108,15 +59,8 @@ foreach line $listed {
     set timed [sta::redirect_string_end]
   }
   if {![regexp {\((MET|VIOLATED)\)} $timed]} {
-    if {$mode in $::env(GATES_OPEN_MODES) && [gated_endpoint $name]} {
-      incr gated
-    } else {
-      lappend problems $name
-    }
+    lappend problems $name
   }
-}
-if {$gated} {
-  puts "mode $mode: $gated endpoints behind a clock gate held open are not timed by OpenSTA"
 }
 if {[llength $problems]} {
   puts "not constrained in mode $mode:\n  [join $problems "\n  "]"

@@ -82,6 +82,10 @@ Closed:
   (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`); the clock tree with the
   gates, the test clock mux and the macros on taps of the register tree
   (`flow/clock_balance.tcl`).
+- Shift timed through the clock gates that `scan_en` holds open: the flow
+  reads the kit's Liberty with the clock gates' falling-only arc condition
+  left out, as sign-off does, so the shift reports time every endpoint and
+  the shift timing model has arcs on every scan and functional port.
 - Outline derived at the specification's 54% (243.0 x 121.5 um), and a power
   grid fed from a chosen position of the bump array, with the flow's IR
   stage fed like sign-off's.
@@ -119,17 +123,13 @@ Open (each stands in `signoff/pending` with its figure and cause):
   unobservable at the ports).
 - The register-file macros have only a typical timing view and no layout:
   paths through them are estimates and their GDS cells are empty.
-- The clock-gate trace is computed in three places (the placement report,
-  the chain check and the clock balancing), and in shift the placement
-  report leaves 1,375 endpoints behind clock gates held open by `scan_en`
-  to sign-off.
+- The clock-gate trace is computed in two places (the chain check and the
+  clock balancing).
 - `flow/grt.tcl` and `flow/grt_final.tcl` repeat most of their repair
   sequence.
 - The drop's split by layer was measured on the release database only, and
   the flow's IR stage reads the workload's activity from a file that
   sign-off writes in its own format.
-- The shift timing model has no arcs on endpoints behind clock gates held
-  open by `scan_en`; integration uses the capture model for them.
 
 ## Layout of the repository
 
