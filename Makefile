@@ -123,7 +123,7 @@ $(eval $(call stage,place,$(BUILD)/3_1_gplace.odb,$(SDC_FILES_FLOW),3_2_place,$(
 
 CTS_SETTINGS := $(PLACE_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 	CTS_MACRO_BUFFER CTS_MACRO_BUFFER_OFFSET CTS_MACRO_DELAY CTS_TAP_REACH CTS_TAP_WIRE CTS_TAP_PENALTY CTS_TAP_PASSES HOLD_MARGIN HOLD_CELLS
-$(eval $(call stage,cts,$(BUILD)/3_2_place.odb,$(SDC_FILES_FLOW) flow/clock_balance.tcl,4_1_cts,$(CTS_SETTINGS)))
+$(eval $(call stage,cts,$(BUILD)/3_2_place.odb,$(SDC_FILES_FLOW) flow/clock_balance.tcl flow/clock_branch.tcl,4_1_cts,$(CTS_SETTINGS)))
 
 # hold in each test mode, one session a mode, after the tree on placement
 # estimates and after global routing on its parasitics

@@ -281,7 +281,9 @@ sign-off.  Each row is a miss or a weakness that the review could show.
        gate trace in three.
      - minor
      - the cell check leaves utilization to the floorplan check; the gate
-       trace stays in three places (open)
+       trace is one procedure, which the clock balancing and the chain
+       check call, and the placement report needs none since shift is timed
+       through the open gates
      - the floorplan check of the closing run
 
 Status
@@ -335,5 +337,6 @@ C7      rtl proves 8,277 of 8,281 registers and every macro input; 4
         multiplier bits rest on random runs
 C8      54.4% at the floorplan, die 29,524.5 um2 against the goal of 29,620
 C9      scan-shift power 35.6 mW against the workload's 67.7 mW
-C10     open: the clock-gate trace is still computed three times
+C10     the chain check passes 26 of 26 on release 1.0's database with the
+        shared trace and writes the same chain tables
 ======  ==================================================================

@@ -161,10 +161,13 @@ each macro's two clock pins to a net of the register tree:
 #. The delay from that net down to the registers is measured again as it
    stands, and the choice is repeated, three passes in all.
 
-The builder's branch for those pins then drives nothing and is removed.  The
-mux's clk input cannot be timed in the flow's mode, where ``test_mode`` is
-0, so its TCK side stands in for the delay that the TCK branch adds in test
-mode.  Port budgets count from the registers' mean arrival, so the
+The registers below a pin or a net are found from each register's clock
+branch, traced up through buffers and inverters to the clk port, a clock
+gate or the test clock mux by ``flow/clock_branch.tcl``, the procedure from
+which the chain check also takes its clock branches.  The builder's branch
+for those pins then drives nothing and is removed.  The mux's clk input
+cannot be timed in the flow's mode, where ``test_mode`` is 0, so its TCK
+side stands in for the delay that the TCK branch adds in test mode.  Port budgets count from the registers' mean arrival, so the
 constraints are read again once the tree is built, and setup and hold are
 then repaired at both corners, with the kit's HB delay cells freed for hold.
 

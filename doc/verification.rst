@@ -500,8 +500,9 @@ Script                         What it checks
                                reset synchronizer flops, no hop over 80 um except
                                across the notch, every scan enable on ``scan_en``,
                                and a lockup latch exactly where consecutive stages
-                               sit on different clock branches, clocked by the
-                               launching branch.
+                               sit on different clock branches (traced by
+                               ``flow/clock_branch.tcl``, as in the clock tree
+                               stage), clocked by the launching branch.
 ``scripts/check_cells.py``     The SLVT share of the standard cells, by count and by
                                area, at most 25%, and the utilization of the L's
                                core with and without taps and fill.
@@ -513,10 +514,11 @@ Script                         What it checks
 
 The chain check failed as it should on the placed database before
 stitching, on copies with one scan input reconnected, one cell moved by
-100 um, a lockup removed and an extra lockup added, and on a copy whose
-lockup was clocked by the capturing branch.  The cell check failed on a copy
-with every third cell swapped to SLVT (33.2%), and the power check with the
-macros' power set to zero.  The full-load power has no workload activity
+100 um, a lockup removed and an extra lockup added, on a copy whose lockup
+was clocked by the capturing branch, and on a copy of release 1.0's final
+database with one register of a gated branch moved to the clk net.  The
+cell check failed on a copy with every third cell swapped to SLVT (33.2%),
+and the power check with the macros' power set to zero.  The full-load power has no workload activity
 here: it uses the flow's vectorless activity of 0.1 on every net, and
 states so in its output.
 

@@ -3,6 +3,7 @@
 # the registers. Each of them is moved to the net of the register tree whose
 # arrival, plus the delay below the moved pin, best meets the registers' mean
 # arrival, and each macro gets a buffer of its own for its two clock pins
+source $::env(FLOW_DIR)/clock_branch.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -26,22 +27,27 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# registers and latches below a net, through tree buffers
-proc sinks_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      set net [[$inst findITerm Y] getNet]
-      if {$net ne "NULL"} {
-        set found [concat $found [sinks_below $net]]
-      }
-    } elseif {[is_register $inst]} {
-      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+# registers and latches below each clock net, from their clock branches; read
+# again whenever the tree changes
+proc find_sinks {} {
+  set ::sinks {}
+  foreach row [clock_branches] {
+    lassign $row pin head nets
+    foreach net $nets {
+      dict lappend ::sinks $net $pin
     }
   }
-  return $found
+}
+
+proc sinks_below {net} {
+  if {[dict exists $::sinks [$net getName]]} {
+    return [dict get $::sinks [$net getName]]
+  }
+  return {}
+}
+
+proc on_clk {net} {
+  expr {[lindex [clock_branch $net] 0] eq "port clk"}
 }
 
 proc mean_arrival {pins} {
@@ -50,30 +56,6 @@ proc mean_arrival {pins} {
     set total [expr {$total + [arrival $pin]}]
   }
   expr {$total / [llength $pins]}
-}
-
-# the register tree of clk: every tree net that traces back to the port
-proc tree_root {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  expr {$net eq "NULL" ? "" : [$net getName]}
-}
-
-# the port behind a net, through buffers
-proc port_behind {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
 }
 
 # clock gates and the mux on the root or on the builder's branches; its dummy
@@ -95,7 +77,7 @@ foreach iterm [$root getITerms] {
 foreach inst [$block getInsts] {
   if {[is_tree_buffer $inst]} {
     set net [[$inst findITerm Y] getNet]
-    if {[tree_root $net] ne "clk"} continue
+    if {$net eq "NULL" || ![on_clk $net]} continue
     foreach iterm [$net getITerms] {
       if {[is_moved $iterm]} {
         lappend moved $iterm
@@ -107,17 +89,19 @@ puts "pins moved to tap points: [llength $moved] and [dict size $set_aside] macr
 
 
 proc tap_nets {} {
+  find_sinks
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_tree_buffer $inst]} continue
     set net [[$inst findITerm Y] getNet]
     if {[string match clkbuf_macro_* [$inst getName]]} continue
-    if {$net eq "NULL" || [tree_root $net] ne "clk" || ![llength [sinks_below $net]]} continue
+    if {$net eq "NULL" || ![on_clk $net] || ![llength [sinks_below $net]]} continue
     lappend taps [list $net [arrival "[$inst getName]/Y"] {*}[centre $inst]]
   }
   return $taps
 }
 
+find_sinks
 set target [mean_arrival [sinks_below $root]]
 puts [format "register tree of clk: mean arrival at the registers %.1f ps" $target]
 
@@ -138,7 +122,8 @@ foreach iterm $moved {
     # the flow's mode
     set other ""
     foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [port_behind [$term getNet]] eq "tap_tck"} {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" \
+          && [lindex [clock_branch [$term getNet]] 0] eq "port tap_tck"} {
         set other $term
       }
     }

@@ -53,7 +53,7 @@ $(wordlist 2,$(words $(PIN_ORDERS)),$(PIN_ORDERS)): $(firstword $(PIN_ORDERS)) ;
 # scan chains as the chain check traces them
 SCAN_TABLES := $(VIEWS)/$(TOP)_scan_chains.csv $(VIEWS)/$(TOP)_scan_segments.csv
 $(VIEWS_STAMPS)/scan_tables: $(VIEWS_ODB) FORCE
-	@flow/stamp.sh $@ $(VIEWS_ODB) scripts/check_scan.py "$(OPENROAD_VERSION)"
+	@flow/stamp.sh $@ $(VIEWS_ODB) scripts/check_scan.py flow/clock_branch.tcl "$(OPENROAD_VERSION)"
 
 $(firstword $(SCAN_TABLES)): $(VIEWS_STAMPS)/scan_tables
 	@mkdir -p $(VIEWS_LOGS)

@@ -4,7 +4,7 @@ import re
 import sys
 import traceback
 
-import odb
+import openroad
 
 CHAINS = 12
 MAX_SPREAD = 8
@@ -149,21 +149,6 @@ def trace_source(net):
     return None, inverted
 
 
-def clock_branch(inst):
-    iterm = inst.findITerm("CLK")
-    source, _ = source_of(iterm.getNet() if iterm else None)
-    if source is None:
-        return None
-    if source[0] == "port":
-        return f"port {source[1]}" if source[1] == "clk" else None
-    _, driver, pin = source
-    if plain(driver.getName()).startswith(TEST_CLOCK_MUX):
-        return "test clock mux"
-    if CLOCK_GATE.match(master_name(driver)) and pin == "GCLK":
-        return f"clock gate {plain(driver.getName())}"
-    return None
-
-
 database_path = sys.argv[1] if len(sys.argv) > 1 else ""
 tables = dict(zip(sys.argv[2::2], sys.argv[3::2]))
 if len(sys.argv) > 2 and len(sys.argv) % 2 or set(tables) - {"--chains", "--segments"}:
@@ -172,13 +157,24 @@ if len(sys.argv) > 2 and len(sys.argv) % 2 or set(tables) - {"--chains", "--segm
 if not os.path.isfile(database_path):
     check(False, f"database {database_path or '(none given)'} exists")
     finish()
-database = odb.dbDatabase.create()
-database = odb.read_db(database, database_path)
-block = database.getChip().getBlock() if database and database.getChip() else None
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(database_path)
+block = design.getBlock()
 if block is None:
     check(False, f"database {database_path} holds a block")
     finish()
 dbu = block.getDbUnitsPerMicron()
+
+# clock branches as the clock tree stage traces them
+design.evalTclString("source flow/clock_branch.tcl")
+heads = dict(line.split("\t") for line in design.evalTclString(
+    'join [lmap row [clock_branches] {join [lrange $row 0 1] "\\t"}] "\\n"').splitlines())
+
+
+def clock_branch(inst):
+    head = heads.get(f"{inst.getName()}/CLK", "")
+    return head if head and (not head.startswith("port ") or head == "port clk") else None
 
 
 def centre(inst):

@@ -81,7 +81,9 @@ Closed:
 - Scan stitched by placement in 12 chains with lockup latches
   (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`); the clock tree with the
   gates, the test clock mux and the macros on taps of the register tree
-  (`flow/clock_balance.tcl`).
+  (`flow/clock_balance.tcl`); each register's clock branch is traced by one
+  procedure (`flow/clock_branch.tcl`), which the clock balancing and the
+  chain check both call.
 - Shift timed through the clock gates that `scan_en` holds open: the flow
   reads the kit's Liberty with the clock gates' falling-only arc condition
   left out, as sign-off does, so the shift reports time every endpoint and
@@ -123,8 +125,6 @@ Open (each stands in `signoff/pending` with its figure and cause):
   unobservable at the ports).
 - The register-file macros have only a typical timing view and no layout:
   paths through them are estimates and their GDS cells are empty.
-- The clock-gate trace is computed in two places (the chain check and the
-  clock balancing).
 - `flow/grt.tcl` and `flow/grt_final.tcl` repeat most of their repair
   sequence.
 - The drop's split by layer was measured on the release database only, and
