@@ -95,15 +95,16 @@ final gates of the ready and valid outputs directly and these outputs carry
 a combinational arc from ``rst_n``.
 
 In ``shift`` every clock gate is held open by ``scan_en``, and the flops
-behind the gates (on ``scan_in[6]``, ``scan_out[5]`` and most ``opnd_data``
-inputs) are timed through the open gates like every other flop.  With the
-kit's own Liberty, OpenSTA passes no rising clock edge through a gate held
-open, so the flow reads a copy with one arc condition of the clock gate
-cells left out ("Floorplan, clocks and power", section "Repair by mode and
-routing").  A chip that times the block's netlist flat in shift needs the
-same copy, or it will find those flops unclocked.  The register-file
-macros have a typical view only, so the figures of every path through a
-macro are estimates at both corners.
+behind the gates (on ``scan_in[3]``, ``[6]`` and ``[11]``, ``scan_out[2]``,
+``[5]`` and ``[10]`` and most ``opnd_data`` inputs) are timed through the
+open gates like every other flop.  With the kit's own Liberty, OpenSTA
+passes no rising clock edge through a gate held open, so the flow reads a
+copy with one arc condition of the clock gate cells left out ("Floorplan,
+clocks and power", section "Repair by mode and routing").  A chip that
+times the block's netlist flat in shift needs the same copy, or it will
+find those flops unclocked.  The register-file macros have a typical view
+only, so the figures of every path through a macro are estimates at both
+corners.
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~

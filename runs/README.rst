@@ -183,9 +183,10 @@ clock tree is built.  Area is the standard-cell area without taps.
 
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
-``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``
-and ``release-1.0.rst``; ``release.png`` and ``release-1.0.png`` are the
-final layouts (the closing run's layout is the same as release 1.0's), and
+``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``,
+``release-1.0.rst`` and ``shift-timing.rst``; ``release.png`` and
+``release-1.0.png`` are the final layouts (the closing run's layout is the
+same as release 1.0's), and
 ``eco-trial-routed.png`` is the layout of the routed ECO trial.  ``signoff.csv``
 holds the main figures of release 1.0's ``make signoff`` as ``signoff run
 --record`` wrote them, and sign-off's record check compares later runs

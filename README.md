@@ -87,7 +87,8 @@ Closed:
 - Shift timed through the clock gates that `scan_en` holds open: the flow
   reads the kit's Liberty with the clock gates' falling-only arc condition
   left out, as sign-off does, so the shift reports time every endpoint and
-  the shift timing model has arcs on every scan and functional port.
+  the shift timing model has arcs on every scan and functional port
+  (`runs/shift-timing.rst`).
 - Outline derived at the specification's 54% (243.0 x 121.5 um), and a power
   grid fed from a chosen position of the bump array, with the flow's IR
   stage fed like sign-off's.
