@@ -104,9 +104,14 @@ it should:
    Error: report.tcl, 68 mode shift: 1375 problems in check_setup
 
 From the tree on, the shift hold sessions (``4_2_cts_shift``,
-``5_0_grt_shift``) see the registers behind the gates as well, so a rebuild
-can differ from release 1.0 there.  The mended copy was not taken through a
-full build; release 1.0's views keep the shift model without those arcs.
+``5_0_grt_shift``) see the registers behind the gates as well.  Timed with
+the mended copy on release 1.0's ``4_2_cts_capture``, the first of them
+finds no endpoint under its 10 ps hold margin, where release 1.0's session
+found one (``u_lane_math.product_3[7][27]/SI`` at +9.94 ps) and inserted a
+buffer, so a rebuild will differ from release 1.0 from ``4_2_cts_shift``
+on.  Why that endpoint moved was not traced.  The mended copy was not taken
+through a full build, and release 1.0's views keep the shift model without
+those arcs.
 
 Clock-gate trace
 ----------------
@@ -114,10 +119,10 @@ Clock-gate trace
 With the report's own trace gone, the clock balancing and the chain check
 take every register's clock branch from one procedure,
 ``flow/clock_branch.tcl``.  On release 1.0's ``3_2_place`` the clock tree
-stage up to the end of its balancing (2 threads) printed the same 67 lines (moved pins,
-taps, delays and arrivals) with the old and the new balancing, and both
-equal the release run's ``4_1_cts`` log.  On the final database the chain
-check passes 26 of 26 with the same output and chain tables as before, and
-on a copy with ``u_r_output.entry[300]`` moved from its gate's branch to
-the ``clk`` net both the old and the new check fail with two missing lockup
-latches.
+stage up to the end of its balancing (2 threads) printed the same 67 lines
+(moved pins, taps, delays and arrivals) with the old and the new balancing,
+and both equal the release run's ``4_1_cts`` log.  On the final database the
+chain check passes 26 of 26 with the same output and chain tables as
+before, and on a copy with ``u_r_output.entry[300]`` moved from its gate's
+branch to the ``clk`` net both the old and the new check fail with two
+missing lockup latches.
