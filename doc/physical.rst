@@ -164,10 +164,13 @@ each macro's two clock pins to a net of the register tree:
 #. The delay from that net down to the registers is measured again as it
    stands, and the choice is repeated, three passes in all.
 
-The builder's branch for those pins then drives nothing and is removed.  The
-mux's clk input cannot be timed in the flow's mode, where ``test_mode`` is
-0, so its TCK side stands in for the delay that the TCK branch adds in test
-mode.  Port budgets count from the registers' mean arrival, so the
+The registers below a pin or a net are found from each register's clock
+branch, traced up through buffers and inverters to the clk port, a clock
+gate or the test clock mux by ``flow/clock_branch.tcl``, the procedure from
+which the chain check also takes its clock branches.  The builder's branch
+for those pins then drives nothing and is removed.  The mux's clk input
+cannot be timed in the flow's mode, where ``test_mode`` is 0, so its TCK
+side stands in for the delay that the TCK branch adds in test mode.  Port budgets count from the registers' mean arrival, so the
 constraints are read again once the tree is built, and setup and hold are
 then repaired at both corners, with the kit's HB delay cells freed for hold.
 
@@ -183,6 +186,14 @@ session cannot change its constraints (``read_sdc`` only adds), so
 ``flow/mode_hold.tcl`` repairs hold for each mode in ``HOLD_MODES``
 (capture, then shift) in a session of its own, once after the tree on
 placement estimates and once after global routing on its parasitics.
+
+In shift, ``scan_en`` holds every clock gate open.  The kit's clock gate
+cells have a falling-only clock arc whose condition is then true, and
+OpenSTA drops the default arc, the only one with a rising edge, when a
+conditional arc between the same pins is enabled.  The flow's run-time
+copies of the kit's Liberty leave that condition out, as sign-off's do, so
+that the registers behind the gates are timed and repaired in shift like
+every other register.
 
 Global routing (``flow/grt.tcl``) holds back capacity on each layer for pin
 access and vias (0.5 on M2, 0.4 on M3, 0.3 on M4, 0.2 above), then repairs
