@@ -5,12 +5,11 @@ import sys
 import traceback
 
 import numpy
-import odb
+import openroad
 
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 FLOP_PASS_PINS = {"SI", "SE", "CLK"}
-CLOCK_PATH = re.compile(r"^(BUF|HB)")
 
 failures = []
 passes = []
@@ -53,8 +52,10 @@ tie_master, tie_pin = os.environ["SPARE_TIE"].split(":")
 kinds["tie"] = tie_master
 reach = float(os.environ["SPARE_REACH"])
 
-database = odb.read_db(odb.dbDatabase.create(), database_path)
-block = database.getChip().getBlock() if database and database.getChip() else None
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(database_path)
+block = design.getBlock()
 if block is None:
     check(False, f"database {database_path} holds a block")
     finish()
@@ -151,29 +152,15 @@ check(not touchable, f"every spare gate and tie cell marked dont_touch ({len(tou
       f"{', e.g. ' + touchable[0] if touchable else ''})")
 
 
-# spare flops clocked from clk through tree buffers only, never a clock gate
-def clock_root(net):
-    for _ in range(64):
-        if net is None:
-            return "no net"
-        if any(bterm.getName() == "clk" for bterm in net.getBTerms()):
-            return "clk"
-        driver = driver_of(net)
-        if driver is None:
-            return "undriven"
-        master = driver.getMaster().getName()
-        if not CLOCK_PATH.match(master):
-            return master
-        net = driver.findITerm("A").getNet()
-    return "too deep"
-
-
+# spare flops on the free clk branch, traced as the clock tree stage does
+design.evalTclString("source flow/clock_branch.tcl")
 for cells in islands.values():
     if "sdff" in cells:
-        root = clock_root(cells["sdff"].findITerm("CLK").getNet())
-        if root != "clk":
-            clock_off.append(f"{cells['sdff'].getName()} ({root})")
-check(not clock_off, f"every spare flop clocked from clk through buffers alone ({len(clock_off)} not"
+        name = cells["sdff"].getName()
+        head = design.evalTclString(f"lindex [clock_branch [[[[ord::get_db_block] findInst {{{name}}}] findITerm CLK] getNet]] 0")
+        if head != "port clk":
+            clock_off.append(f"{name} ({head or 'untraced'})")
+check(not clock_off, f"every spare flop on the free clk branch, no clock gate or mux on the way ({len(clock_off)} not"
       f"{', e.g. ' + clock_off[0] if clock_off else ''})")
 
 if table_path:
