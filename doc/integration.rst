@@ -21,6 +21,10 @@ the database named by ``VIEWS_ODB``) into ``build/views``.  Each view is
 written by an OpenROAD session of its own, and the rules are in
 ``flow/views.mk``.  ``make check-views`` then reads the constraints back
 beside the views alone and checks the pin orders against the abstract.
+It also fails a timing model with a signal port that has no arc, unless
+the port is a supply, is held by the mode's case analysis, is
+``op_code[11:4]`` or is ``tap_tck`` with ``test_mode`` held at 1
+(``scripts/check_liberty.py``).
 
 ===============================  ==============================================  ===============================
 File                             Contents                                        Made by

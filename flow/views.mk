@@ -74,8 +74,8 @@ $(SPARE_TABLE): $(VIEWS_STAMPS)/spares
 	  > $(VIEWS_LOGS)/spares.log 2>&1 || { grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_LOGS)/spares.log; exit 1; }
 	@tail -1 $(VIEWS_LOGS)/spares.log
 
-VIEW_FILES := $(VIEWS)/$(TOP).lef \
-	$(foreach mode,$(VIEWS_TIMING_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib)) \
+TIMING_VIEWS := $(foreach mode,$(VIEWS_TIMING_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(TIMING_VIEWS) \
 	$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_pins.csv \
 	$(foreach mode,$(MODES),$(VIEWS_SDC)/$(TOP)_$(mode).sdc) \
 	$(PIN_ORDERS) $(SCAN_TABLES) $(SPARE_TABLE)
@@ -101,6 +101,11 @@ check-sdc: $(foreach mode,$(MODES),$(VIEWS_SDC)/$(TOP)_$(mode).readback)
 check-pin-order: $(VIEWS)/$(TOP).lef $(PIN_ORDERS)
 	$(PYTHON) scripts/check_pin_order.py $(VIEWS)/$(TOP).lef $(filter %.csv,$(PIN_ORDERS))
 
-check-views: check-sdc check-pin-order
+# arcs on every signal port of every timing model, except on the ports with a
+# written reason to have none in that mode
+check-liberty: $(VIEWS)/$(TOP).lef $(TIMING_VIEWS)
+	$(PYTHON) scripts/check_liberty.py constraints $^
 
-.PHONY: views check-sdc check-pin-order check-views
+check-views: check-sdc check-pin-order check-liberty
+
+.PHONY: views check-sdc check-pin-order check-liberty check-views
