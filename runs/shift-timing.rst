@@ -126,3 +126,42 @@ chain check passes 26 of 26 with the same output and chain tables as
 before, and on a copy with ``u_r_output.entry[300]`` moved from its gate's
 branch to the ``clk`` net both the old and the new check fail with two
 missing lockup latches.
+
+Liberty check
+-------------
+
+``make check-liberty`` (``scripts/check_liberty.py``) now fails a timing
+model with a signal port that has no arc and no written reason.  It was run
+on copies of release 1.0's six models and of the six written with the
+mended copy, each beside its own ``qrd.lef``:
+
+::
+
+   FAIL  qrd_shift_ss.lib: 169 of 249 pins with arcs, 80 without, 67 of them with no reason: opnd_data[63:5,3:2] scan_in[11,6,3] scan_out[10,5,2]
+   FAIL  qrd_shift_ff.lib: 169 of 249 pins with arcs, 80 without, 67 of them with no reason: opnd_data[63:5,3:2] scan_in[11,6,3] scan_out[10,5,2]
+   29 passed, 2 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Models
+     - ``func``
+     - ``shift``
+     - ``capture``
+     - Result
+   * - release 1.0
+     - 237 of 249
+     - 169 of 249
+     - 236 of 249
+     - 29 passed, 2 failed
+   * - with the mended copy
+     - 237 of 249
+     - 236 of 249
+     - 236 of 249
+     - 31 passed, 0 failed
+
+The figures are equal at SS and FF.  The 12 pins without arcs in ``func``
+are the supplies, ``test_mode``, ``scan_en`` and ``op_code[11:4]``, and
+``tap_tck`` joins them in ``shift`` and ``capture``.  The check was not run
+on views written by a full build with the mended copy, since none has been
+made.
