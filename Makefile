@@ -230,14 +230,35 @@ GRT_REPORTS := $(foreach mode,$(MODES),$(REPORTS)/timing_5_1_grt_$(mode).txt)
 $(BUILD)/5_2_route.odb: | $(GRT_REPORTS)
 grt-reports: $(GRT_REPORTS)
 
-# static drop at placement, fed at the sign-off configuration's points, with
-# the workload's activity once a sign-off power check has counted it
-IR_SETTINGS := SUPPLY_VOLTAGE BUMP_PITCH BUMP_ORIGIN BUMP_SIZE M8_RESISTANCE M9_RESISTANCE IR_ACTIVITY MACRO_POWER_MW
-WORKLOAD_ACTIVITY ?= build/signoff/qrd/activity/activity.tcl
-export $(IR_SETTINGS) WORKLOAD_ACTIVITY
-$(STAMPS)/ir: $(BUILD)/3_2_place.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/3_2_place.odb flow/ir.tcl flow/common.tcl $(call mode_sdc,func) signoff/qrd.toml \
-	$(wildcard $(WORKLOAD_ACTIVITY)) "$(OPENROAD_VERSION)" "$(LIBS_TT)" $(call settings,$(IR_SETTINGS))
+# switching activity for power: the bench's workload run, replayed on the
+# synthesized netlist, and random data shifted through the final chains
+WORKLOAD_ACTIVITY := $(BUILD)/activity/workload.saif
+SHIFT_ACTIVITY := $(BUILD)/activity/shift.saif
+export ACTIVITY_SCOPE ACTIVITY_MIN_ANNOTATED WORKLOAD_ACTIVITY SHIFT_ACTIVITY
+ACTIVITY_INPUTS = tests/power/activity_sim.py sim/cell_models.py $(call design_field,["bench"]["files"]) \
+	"$(shell verilator --version)" $(call settings,ACTIVITY_SCOPE)
+$(STAMPS)/workload_activity: $(BUILD)/1_synth.v FORCE
+	@flow/stamp.sh $@ $< $(ACTIVITY_INPUTS) $(RTL_FILES) design.json signoff/qrd.toml
+
+$(WORKLOAD_ACTIVITY): $(STAMPS)/workload_activity
+	$(PIN) $(PYTHON) tests/power/activity_sim.py workload $(BUILD)/1_synth.v $@
+
+$(STAMPS)/shift_activity: $(BUILD)/6_final.v FORCE
+	@flow/stamp.sh $@ $< $(ACTIVITY_INPUTS) tests/scan/qrd_scan_tb.sv
+
+$(SHIFT_ACTIVITY): $(STAMPS)/shift_activity
+	$(PIN) $(PYTHON) tests/power/activity_sim.py shift $(BUILD)/6_final.v $@
+
+activity: $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY)
+.PHONY: activity
+
+# static drop at placement, fed at the sign-off configuration's points
+IR_SETTINGS := SUPPLY_VOLTAGE BUMP_PITCH BUMP_ORIGIN BUMP_SIZE M8_RESISTANCE M9_RESISTANCE MACRO_POWER_MW \
+	ACTIVITY_SCOPE ACTIVITY_MIN_ANNOTATED
+export $(IR_SETTINGS)
+$(STAMPS)/ir: $(BUILD)/3_2_place.odb $(WORKLOAD_ACTIVITY) FORCE
+	@flow/stamp.sh $@ $(BUILD)/3_2_place.odb flow/ir.tcl flow/common.tcl flow/activity.tcl $(call mode_sdc,func) \
+	signoff/qrd.toml $(WORKLOAD_ACTIVITY) "$(OPENROAD_VERSION)" "$(LIBS_TT)" $(call settings,$(IR_SETTINGS))
 
 $(REPORTS)/ir_3_2_place.txt: $(STAMPS)/ir $(MACRO_POWER_VIEWS) $(LIBS_TT)
 	STAGE_ODB=3_2_place REPORT_DIR=$(REPORTS) SIGNOFF_CONFIG=signoff/qrd.toml \
@@ -273,7 +294,7 @@ check-scan: $(CHECK_ODB)
 check-cells: $(CHECK_ODB)
 	$(PIN) openroad -python -exit scripts/check_cells.py $(CHECK_ODB)
 
-check-scan-power: $(CHECK_ODB) $(MACRO_POWER_VIEWS) $(LIBS_TT)
+check-scan-power: $(CHECK_ODB) $(MACRO_POWER_VIEWS) $(LIBS_TT) $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY)
 	ODB=$(CHECK_ODB) $(PIN) openroad -exit -no_init -threads 1 scripts/check_scan_power.tcl > $(LOGS)/check_scan_power.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|note|[0-9]+ passed)' $(LOGS)/check_scan_power.log; exit $$status
 
@@ -296,10 +317,7 @@ sim-bist: $(SIM_NETLIST)
 # sign-off: the layout to GDS, the project's own checks on the final database
 # and netlist, each logged under build/checks, then every check of signoff.
 # A failed own check does not stop the others or signoff, but fails the target
-OWN_CHECKS := check-floorplan check-scan check-cells sim-scan sim-reset sim-bist check-views
-# the scan-shift power check reads the workload's activity, which sign-off's
-# power check writes, so it runs after signoff
-OWN_CHECKS_AFTER := check-scan-power
+OWN_CHECKS := check-floorplan check-scan check-cells sim-scan sim-reset sim-bist check-views check-scan-power
 own_checks = for check in $(1); do \
 	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/6_final.odb FLOORPLAN_ODB=$(BUILD)/6_final.odb \
 	      > build/checks/$$check.log 2>&1; then echo "own check $$check: pass"; \
@@ -311,7 +329,6 @@ signoff: $(BUILD)/6_final.gds $(REPORTS)/6_final.png macro-views views
 	@rm -f build/checks/*.log
 	@$(call own_checks,$(OWN_CHECKS)) | tee build/checks/summary.txt
 	$(PIN) signoff run signoff/qrd.toml --record -j $(THREADS); echo $$? > build/checks/signoff.status
-	@$(call own_checks,$(OWN_CHECKS_AFTER)) | tee -a build/checks/summary.txt
 	@test "$$(cat build/checks/signoff.status)" = 0
 	@! grep -q FAIL build/checks/summary.txt
 

@@ -306,15 +306,55 @@ because the platform gives them none.
 
 The specification allows 3% of static drop at 1.25 times the larger of the
 full-load and scan-shift power, which is 2.4% (16.8 mV at 0.70 V) at the
-power itself.  The larger of the two is the workload's, and the IR stage
-and the scan-shift power check read the activity that the sign-off power
-check counts for the workload on the final netlist.  Without it (in CI,
-which builds no final netlist) the IR stage falls back to 0.1 on every net
-and says so in its report.  The macros count with the specification's
-3 mW for each 64x64 and 4 mW for each 128x64 macro.  Their Liberty views
-also charge a fixed energy on every clock edge, so power analysis reads a
-copy of each view with its internal power removed (``flow/macro_view.py``,
-written to ``build/flow/macros/`` by ``make macro-views``).
+power itself.  The larger of the two is the workload's.  The macros count
+with the specification's 3 mW for each 64x64 and 4 mW for each 128x64
+macro.  Their Liberty views also charge a fixed energy on every clock
+edge, so power analysis reads a copy of each view with its internal power
+removed (``flow/macro_view.py``, written to ``build/flow/macros/`` by
+``make macro-views``).
+
+Switching activity
+------------------
+
+The IR stage and the scan-shift power check read switching activity from
+the project's own simulations, which ``make activity`` runs in Verilator
+(``tests/power/activity_sim.py``) and writes as SAIF files to
+``build/flow/activity/``.
+
+=================  =====================  ==================================================
+File               Netlist                Stimulus
+=================  =====================  ==================================================
+``workload.saif``  synthesized            the testbench's workload run, which is also the
+                   (``1_synth.v``)        sign-off power check's run (the ``[power]`` table
+                                          names none, so the run named workload), with
+                                          ``clk`` at 941 ps, over the whole run (18,669
+                                          cycles, 17.57 us)
+``shift.saif``     final (``6_final.v``)  2,000 cycles of random data shifted through all
+                                          12 chains at 10 ns, from a random start state
+=================  =====================  ==================================================
+
+The workload runs on the RTL, and every change at the block's inputs is
+recorded with its time and replayed on the netlist, where the activity is
+dumped.  The replay is needed because Verilator 5.046 stops with an
+internal error (V3Localize) when it traces the testbench itself.  The
+netlist's outputs are not compared in the replay, since the testbench has
+already checked the RTL's run and sign-off's equivalence check ties the
+netlist to the RTL.  The workload activity exists before placement, so the
+IR stage at placement can use it.
+
+Both readers use ``read_saif`` with the scope ``activity_dump/bench/dut``
+and stop when the file is missing or names less than 90% of the database's
+pins (``ACTIVITY_MIN_ANNOTATED``).  A pin that the file does not name, such
+as a buffer, tie cell or clock tree cell added after synthesis, takes the
+activity that OpenSTA propagates from the annotated pins through each
+cell's function.  Most of these pins on the placed database are the scan
+enable and scan input pins of the flops, which the chains add at
+placement.
+
+On release 1.0's placed database the workload activity names 93.3% of the
+pins, and the IR stage gives the same power (63.1 mW with the macros) and
+drop (1.40% on VDD, 1.18% on VSS) as with sign-off's own count of the same
+run (``runs/ir-activity.rst``).
 
 Where the drop was
 ------------------
@@ -370,8 +410,8 @@ static drop VDD / VSS (estimate)   2.4%               1.84% / 1.97%
 Hold is repaired after the clock tree is built, so its figure here only
 shows the size of that work.  The cell count is half again the plan's,
 because the parameter unit (30,974 cells) and the rotation lane (16,430)
-each came out near twice their estimate.  The drop rests on the vectorless
-activity; the workload's activity will replace it.
+each came out near twice their estimate.  The power and drop in this table
+rest on the vectorless activity, which the IR stage no longer uses.
 
 Results of the closing run
 --------------------------

@@ -419,6 +419,16 @@ fewer than it has flops.  In capture, ``rst_n`` and
 ``tap_trst_n`` act on the core and the TAP at the capturing edge, since
 both synchronizers are bypassed.
 
+Shift power at TT is 7.15 mW, against 67.71 mW for the workload at full
+load, both on release 1.0's final database (``make check-scan-power``,
+``runs/ir-activity.rst``), so the workload sets the static drop budget.
+The shift activity comes from 2,000 cycles of random data shifted through
+every chain of the final netlist at 10 ns, from a random start state, so
+each scan flop toggles about every second cycle.  A pattern set that
+toggles every flop in every cycle draws more, and an estimate that set
+every flop output toggling once a cycle gave 35.6 mW, still below full
+load.
+
 To return to functional use, ``scan_en`` and then ``test_mode`` are lowered
 with the clocks low, and both resets are applied as after power-up, because
 scan leaves every flop and the TAP in the last pattern's state.

@@ -505,10 +505,11 @@ Script                         What it checks
 ``scripts/check_cells.py``     The SLVT share of the standard cells, by count and by
                                area, at most 25%, and the utilization of the L's
                                core with and without taps and fill.
-``scripts/``                   Scan-shift power (10 ns, every scan flop toggling
-``check_scan_power.tcl``       each cycle) against full-load power at 941 ps, at
-                               TT, each in an OpenROAD session of its own; the
-                               check passes when shift is below full load.
+``scripts/``                   Scan-shift power at 10 ns against full-load power
+``check_scan_power.tcl``       at 941 ps, at TT, each in an OpenROAD session of
+                               its own and each with the simulated activity of
+                               ``make activity``; the check passes when shift is
+                               below full load.
 =============================  ===================================================
 
 The chain check failed as it should on the placed database before
@@ -516,9 +517,7 @@ stitching, on copies with one scan input reconnected, one cell moved by
 100 um, a lockup removed and an extra lockup added, and on a copy whose
 lockup was clocked by the capturing branch.  The cell check failed on a copy
 with every third cell swapped to SLVT (33.2%), and the power check with the
-macros' power set to zero.  The full-load power has no workload activity
-here: it uses the flow's vectorless activity of 0.1 on every net, and
-states so in its output.
+macros' power set to zero and without its shift activity file.
 
 Mutants
 -------

@@ -68,14 +68,18 @@ PDN_M9_SPACING = 1.0
 PDN_M9_PITCH = 10.0
 PDN_LANE_WIDTH = 60
 
-# static drop at placement: typical corner, the workload's activity (or 0.1 on
-# every net without it), the specified macro power; M8 and M9 at the sheet
-# resistance of M7, which sign-off uses for them
+# static drop at placement: typical corner, the workload's simulated activity,
+# the specified macro power; M8 and M9 at the sheet resistance of M7, which
+# sign-off uses for them
 SUPPLY_VOLTAGE = 0.70
 M8_RESISTANCE = 1.0e-2
 M9_RESISTANCE = 1.0e-2
-IR_ACTIVITY = 0.1
 MACRO_POWER_MW = fakeregfile_64x64 3.0 fakeregfile_128x64 4.0
+
+# switching activity: the design's scope in the simulations' SAIF files, and
+# the share of the database's pins that a file must name
+ACTIVITY_SCOPE = activity_dump/bench/dut
+ACTIVITY_MIN_ANNOTATED = 90
 
 # scan: chains, stripes across each arm of the L, width of the band along the
 # left edge, stripe pitch inside a gated branch, and the hop beyond which a

@@ -14,19 +14,10 @@ set_layer_rc -layer M9 -resistance $::env(M9_RESISTANCE)
 read_mode_sdc func
 estimate_parasitics -placement
 
-# The workload's activity comes from the sign-off power check, which counts
-# the toggles of the testbench's workload on the final netlist. Pins that
-# this netlist does not share with it take propagated activity. Without that
-# file (CI builds no final netlist) every net toggles at the vectorless rate.
-set workload $::env(WORKLOAD_ACTIVITY)
-if {[file readable $workload]} {
-  namespace eval ::so {}
-  source $workload
-  set activity "workload, $workload"
-} else {
-  set_power_activity -global -activity $::env(IR_ACTIVITY)
-  set activity "vectorless, $::env(IR_ACTIVITY) on every net ($workload not found)"
-}
+# workload activity, simulated on the synthesized netlist
+source $::env(FLOW_DIR)/activity.tcl
+set activity [read_activity $::env(WORKLOAD_ACTIVITY)]
+
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -180,11 +180,22 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 0 routed, 0 judged by the deck
      - 76,222
      - 10,254
+   * - ``ir-activity`` (release 1.0 databases, simulated activity)
+     - ``bb98fc9`` (databases), the commit of ``ir-activity.rst`` (scripts)
+     - IR stage at placement and scan-shift power check: 1.40% / 1.18%,
+       7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
-``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``
-and ``release-1.0.rst``; ``release.png`` and ``release-1.0.png`` are the
+``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``,
+``release-1.0.rst`` and ``ir-activity.rst``; ``release.png`` and ``release-1.0.png`` are the
 final layouts (the closing run's layout is the same as release 1.0's), and
 ``eco-trial-routed.png`` is the layout of the routed ECO trial.  ``signoff.csv``
 holds the main figures of release 1.0's ``make signoff`` as ``signoff run

@@ -24,21 +24,22 @@ proc milliwatts {watts} {
 # activities that it propagated in one mode once a global activity is set
 # for the next, which lowered the full-load figure by 2 mW.
 if {![info exists ::env(POWER_MODE)]} {
-  foreach name {ODB LIBS_TT PLATFORM_DIR MACRO_POWER_MW WORKLOAD_ACTIVITY} {
+  foreach name {ODB LIBS_TT PLATFORM_DIR MACRO_POWER_MW WORKLOAD_ACTIVITY SHIFT_ACTIVITY ACTIVITY_SCOPE
+      ACTIVITY_MIN_ANNOTATED} {
     if {![info exists ::env($name)]} {
       check 0 "$name is set"
       finish
     }
   }
   set missing {}
-  foreach file [concat $::env(ODB) $::env(LIBS_TT) $::env(WORKLOAD_ACTIVITY) constraints/shift.sdc constraints/func.sdc \
-      constraints/ports.sdc] {
+  foreach file [concat $::env(ODB) $::env(LIBS_TT) $::env(WORKLOAD_ACTIVITY) $::env(SHIFT_ACTIVITY) \
+      constraints/shift.sdc constraints/func.sdc constraints/ports.sdc] {
     if {![file readable $file]} {
       lappend missing $file
     }
   }
   check [expr {![llength $missing]}] \
-    "database, Liberty, constraints and workload activity readable[expr {[llength $missing] ? " ([llength $missing] not: [lrange $missing 0 2])" : ""}]"
+    "database, Liberty, constraints and both activities readable[expr {[llength $missing] ? " ([llength $missing] not: [lrange $missing 0 2])" : ""}]"
   if {[llength $missing]} {
     finish
   }
@@ -58,6 +59,7 @@ if {![info exists ::env(POWER_MODE)]} {
         {^ok    (.*)} { check 1 [lindex $match 1] }
         {^FAIL  (.*)} { check 0 [lindex $match 1] }
         {^note  } { puts $line }
+        {^ERROR: (.*)} { check 0 [lindex $match 1] }
         {^power (\S+)} { set power($mode) [lindex $match 1] }
       }
     }
@@ -85,6 +87,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc constraints/$::env(POWER_MODE).sdc
 read_sdc constraints/ports.sdc
 estimate_parasitics -placement
+source flow/activity.tcl
 
 # design_power gives internal, switching, leakage and total power for the
 # design, then the same for the sequential, combinational, clock, macro and
@@ -109,35 +112,19 @@ if {$::env(POWER_MODE) eq "func"} {
   check [expr {[llength $macros] && ![llength $unknown]}] \
     "specified power known for every macro ([llength $macros] macros, [milliwatts $specified] mW[expr {[llength $unknown] ? ", not for $unknown" : ""}])"
 
-  # The workload's activity is the one that the sign-off power check counted
-  # on the final netlist. Pins that this netlist lacks take propagated activity
-  namespace eval ::so {}
-  source $::env(WORKLOAD_ACTIVITY)
+  check 1 "workload activity [read_activity $::env(WORKLOAD_ACTIVITY)]"
   lassign [scene_power] total macro_power
   set load [expr {$total - $macro_power + $specified}]
-  puts "note  full load: clk 941 ps and tck 20 ns at TT, with the workload's activity from $::env(WORKLOAD_ACTIVITY)"
+  puts "note  full load: clk 941 ps and tck 20 ns at TT, the bench's workload run replayed on the synthesized netlist"
   puts "note  full load: logic [milliwatts [expr {$total - $macro_power}]] mW, macros at their specified\
         [milliwatts $specified] mW, total [milliwatts $load] mW"
   puts "power $load"
   finish
 }
 
-# A 0101 pattern makes every flop and latch output toggle once a cycle, and
-# the logic behind them follows by propagation. The other inputs are held.
-set flops {}
-foreach cell [all_registers -cells] {
-  if {![get_property $cell is_memory]} {
-    lappend flops $cell
-  }
-}
-set flop_outputs [get_pins -of_objects $flops -filter "direction == output"]
-set_power_activity -input -density 0
-set_power_activity -input_ports [get_ports scan_in*] -activity 1 -duty 0.5
-set_power_activity -pins $flop_outputs -activity 1 -duty 0.5
+check 1 "shift activity [read_activity $::env(SHIFT_ACTIVITY)]"
 lassign [scene_power] shift macro_power
-puts "note  scan shift: clk 10 ns at TT, test_mode and scan_en high, so every clock gate is open;\
-      [llength $flop_outputs] flop and latch outputs and scan_in toggle once a cycle, other inputs held,\
-      logic by propagation"
+puts "note  scan shift: clk 10 ns at TT, test_mode and scan_en high, random data shifted through every chain"
 puts "note  scan shift: macros idle, [milliwatts $macro_power] mW of leakage from their views, total [milliwatts $shift] mW"
 puts "power $shift"
 finish

@@ -125,9 +125,7 @@ Open (each stands in `signoff/pending` with its figure and cause):
   to sign-off.
 - `flow/grt.tcl` and `flow/grt_final.tcl` repeat most of their repair
   sequence.
-- The drop's split by layer was measured on the release database only, and
-  the flow's IR stage reads the workload's activity from a file that
-  sign-off writes in its own format.
+- The drop's split by layer was measured on the release database only.
 - The shift timing model has no arcs on endpoints behind clock gates held
   open by `scan_en`; integration uses the capture model for them.
 
@@ -157,8 +155,9 @@ every stage writes; it may be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the lock, design, bench, coverage and mutant checks of `signoff`, the model tests, the flow through placement with its reports, the floorplan, scan-chain and cell checks, and `signoff run --early` on the placed database |
-| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, and then the scan-shift power check, which reads the workload's activity that sign-off counts |
+| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan-shift power, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), then `signoff run signoff/qrd.toml --record` |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
+| `make activity` | the switching activity for power as SAIF files in `build/flow/activity/`: the bench's workload run on the synthesized netlist and a random scan shift on the final one, each in Verilator (`doc/physical.rst`, Switching activity) |
 | `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, and the scan chain tables in `build/views/` |
 | `make check-views` | the written SDC read back beside the views alone, and the pin orders against the LEF |
 | `python3 -m pytest -q model` | the reference model's tests |
