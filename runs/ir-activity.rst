@@ -1,5 +1,5 @@
 Simulated activity for the IR stage and the scan-shift power check
-=================================================================
+==================================================================
 
 Until this run the flow's IR stage and the scan-shift power check took
 the workload's activity from a file that sign-off's power check writes in
@@ -51,9 +51,10 @@ release 1.0's ``3_2_place.odb`` and the scan-shift power check on its
 =====================================  ==============  ==============  ==============
 Figure (release 1.0 database)          vectorless 0.1  sign-off file   own SAIF
 =====================================  ==============  ==============  ==============
-IR stage, logic power at TT            22.8 mW         29.5 mW         29.5 mW
-IR stage, total with macros            56.1 mW         63.1 mW         63.1 mW
-IR stage, static drop VDD / VSS        1.43% / 1.34%   1.40% / 1.18%   1.40% / 1.18%
+``report_power`` total at TT           22.8 mW         29.5 mW         29.5 mW
+analysis total, specified macros       56.1 mW         63.1 mW         63.1 mW
+static drop VDD                        1.43%           1.40%           1.40% (9.78 mV)
+static drop VSS                        1.34%           1.18%           1.18% (8.28 mV)
 =====================================  ==============  ==============  ==============
 
 The vectorless and sign-off columns were run with the IR stage as it was
