@@ -114,8 +114,9 @@ in the shift session::
 Not run
 -------
 
-``make activity`` was not run from an empty build as one command: the
-two files were made by ``tests/power/activity_sim.py`` directly and the
-stamps written afterwards.  A full ``make signoff`` and CI were not run.
-The workload simulation adds about 25 minutes to CI's flow, which builds
-the IR report at placement.
+The workload file was made again by ``make`` with the committed script
+(15.6 minutes of builds and RTL run, 209 s of replay) and came out byte for
+byte the same.  The shift file was made by ``tests/power/activity_sim.py``
+directly and not again through ``make``.  A full ``make signoff`` and CI
+were not run.  The workload simulation adds about 20 minutes to CI's flow,
+which builds the IR report at placement.
