@@ -132,9 +132,7 @@ Open (each stands in `signoff/pending` with its figure and cause):
   unobservable at the ports).
 - The register-file macros have only a typical timing view and no layout:
   paths through them are estimates and their GDS cells are empty.
-- The drop's split by layer was measured on the release database only, and
-  the flow's IR stage reads the workload's activity from a file that
-  sign-off writes in its own format.
+- The drop's split by layer was measured on the release database only.
 
 ## Layout of the repository
 
@@ -161,9 +159,10 @@ every stage writes; it may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, coverage and mutant checks of `signoff`, the model tests, the flow through placement with its reports, the floorplan, scan-chain and cell checks, and `signoff run --early` on the placed database |
-| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, then the scan-shift power check, which reads the workload's activity that sign-off counts, and last the worst paths (`make worst-paths`), which take no part in the verdict |
+| `make ci` | the test command: the lock, design, bench, coverage and mutant checks of `signoff`, the model tests, the flow through placement with its timing reports and picture, the floorplan, scan-chain, cell and spare checks (the spare check also on a copy without one island, where it must fail), and `signoff run --early` on the placed database |
+| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, spares, scan-shift power, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, and last the worst paths (`make worst-paths`), which take no part in the verdict |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
+| `make activity` | the switching activity for power as SAIF files in `build/flow/activity/`: the bench's workload run on the synthesized netlist and a random scan shift on the final one, each in Verilator (`doc/physical.rst`, Switching activity) |
 | `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, and the scan chain tables in `build/views/` |
 | `make worst-paths` | the three worst setup paths at SS in func, bist and tap and the three worst hold paths at FF in every mode, from the final database and its SPEF, each with its startpoint, endpoint, slack and stages (`build/flow/reports/worst_paths.tsv`); `make signoff` prints it |
 | `make release-pins RELEASE_ODB=...` | rewrites `signoff/release-1.0-pins.def`, the die, rows, macros and signal pins of release 1.0's final database, which the sign-off frozen check holds later releases to |
