@@ -263,7 +263,7 @@ IR_SETTINGS := SUPPLY_VOLTAGE BUMP_PITCH BUMP_ORIGIN BUMP_SIZE M8_RESISTANCE M9_
 	ACTIVITY_SCOPE ACTIVITY_MIN_ANNOTATED
 export $(IR_SETTINGS)
 $(STAMPS)/ir: $(BUILD)/3_2_place.odb $(WORKLOAD_ACTIVITY) FORCE
-	@flow/stamp.sh $@ $(BUILD)/3_2_place.odb flow/ir.tcl flow/common.tcl flow/activity.tcl $(call mode_sdc,func) \
+	@flow/stamp.sh $@ $(BUILD)/3_2_place.odb flow/ir.tcl flow/ir_setup.tcl flow/common.tcl flow/activity.tcl $(call mode_sdc,func) \
 	signoff/qrd.toml $(WORKLOAD_ACTIVITY) "$(OPENROAD_VERSION)" "$(LIBS_TT)" $(call settings,$(IR_SETTINGS))
 
 $(REPORTS)/ir_3_2_place.txt: $(STAMPS)/ir $(MACRO_POWER_VIEWS) $(LIBS_TT)
