@@ -287,6 +287,15 @@ reports: $(foreach mode,$(MODES),$(REPORTS)/timing_$(mode).txt) $(REPORTS)/3_2_p
 ir: $(REPORTS)/ir_3_2_place.txt
 .PHONY: ir
 
+# split of the static drop by layer group at each rail's worst pin, on the
+# final database unless told otherwise
+IR_SPLIT_ODB ?= $(BUILD)/6_final.odb
+ir-split: $(IR_SPLIT_ODB) $(WORKLOAD_ACTIVITY) $(MACRO_POWER_VIEWS) $(LIBS_TT)
+	@mkdir -p $(LOGS) $(REPORTS)
+	IR_SPLIT_ODB=$(IR_SPLIT_ODB) REPORT_DIR=$(REPORTS) \
+	$(PIN) openroad -exit -no_init -threads $(THREADS) -log $(LOGS)/ir_split_$(basename $(notdir $(IR_SPLIT_ODB))).log flow/ir_split.tcl
+.PHONY: ir-split
+
 clean:
 	rm -rf $(BUILD)
 

@@ -453,30 +453,53 @@ run (``runs/ir-activity.rst``).
 Where the drop was
 ------------------
 
-The grid was chosen from a split of the release run's drop at its worst
-instance, the clock buffer of ``u_matrix[5]`` at the top macro row (22.6 mV
-in the flow's IR stage, 23.8 mV in sign-off).  Each layer group's
-resistance was raised by 10% in turn and the change attributed to it; the
-parts add up to 21.7 of the 22.6 mV.
+``make ir-split`` splits the static drop of each rail at its worst supply
+pin by layer group (``flow/ir_split.tcl``).  It runs on the final database
+by default, since that is the layout that is released, and
+``IR_SPLIT_ODB`` names another.  The script takes the IR stage's own setup
+(``flow/ir_setup.tcl``): the typical corner, the workload activity, the
+specified macro power, placement parasitics and the same feed points.  It
+reads every layer's resistance from the flow's settings, which are the
+platform's ``setRC.tcl`` and ``M8_RESISTANCE`` and ``M9_RESISTANCE``.  Each
+group's resistance is then raised by 10% in turn, and ten times the change
+of the worst pin's drop is that group's part.  With the currents fixed the
+drop scales with all resistances together, so the parts add up to the
+drop, short of the curvature over the 10% step.  The report
+(``ir_split_6_final.txt`` in the reports) gives each part in mV and as a
+share of the 0.70 V supply, with the sum of the parts against the drop.
 
-===============================  ========  ===================
-Part                             Drop      Share of the supply
-===============================  ========  ===================
-M9                               5.4 mV    0.78%
-V8                               0.8 mV    0.12%
-M8                               6.6 mV    0.95%
-V7                               0.2 mV    0.03%
-M7                               1.4 mV    0.21%
-M5 and M6 with V5 and V6         3.2 mV    0.45%
-rails (M1 to M4, V1 to V4)       3.9 mV    0.56%
-===============================  ========  ===================
+Because the script uses placement parasitics for the logic's power, its
+drop on the final database is close to sign-off's but not the same.  The
+figures below are those of release 1.0's final database
+(``runs/ir-split.rst``).  Its worst points are those that sign-off found,
+at 1.42% and 1.22% against sign-off's 1.41% and 1.22%.
 
-M8 and M9 carried over half of the drop, because the current travelled up
-to 55 um sideways from only two bump rows, so the fix went to the bump
-position and the top straps, not to the lower grid.  Feeding only three
-points a bump, as the release run's configuration did, added another
-5.6 mV against feeding every strap under the pad.  The split was not
-measured again on the closing run's database.
+==============================  ======================  ======================
+Part                            VDD, ``u_matrix[1]``    VSS, the clock buffer
+                                macro                   of ``u_matrix[1]``
+==============================  ======================  ======================
+M9                              2.17 mV (0.31%)         1.25 mV (0.18%)
+V8                              0.25 mV (0.04%)         0.26 mV (0.04%)
+M8                              2.04 mV (0.29%)         2.61 mV (0.37%)
+V7                              0.11 mV (0.02%)         0.07 mV (0.01%)
+M7                              0.38 mV (0.05%)         0.29 mV (0.04%)
+M5 and M6 with V5 and V6        3.16 mV (0.45%)         1.24 mV (0.18%)
+rails (M1 to M4, V1 to V4)      1.59 mV (0.23%)         2.60 mV (0.37%)
+sum of the parts                9.70 mV (1.39%)         8.32 mV (1.19%)
+drop at the pin                 9.91 mV (1.42%)         8.55 mV (1.22%)
+==============================  ======================  ======================
+
+The grid itself was chosen from the same split, measured once outside the
+flow on the first release run's database, with the old grid and bump
+position.  There the
+worst instance was the clock buffer of ``u_matrix[5]`` at the top macro
+row, with 22.6 mV, and M8 and M9 carried 12.0 mV of it (5.4 mV M9, 6.6 mV
+M8) because the current travelled up to 55 um sideways from only two bump
+rows.  The fix therefore went to the bump position and the top straps, not
+to the lower grid.  Feeding only three points a bump, as that run's
+configuration did, added another 5.6 mV against feeding every strap under
+the pad.  In release 1.0 the top straps carry 4.2 mV of the VDD drop, and
+the largest part is M5 and M6, which feed the macro's M4 supply bars.
 
 Results at placement
 --------------------

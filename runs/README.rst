@@ -191,6 +191,17 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 
      - 
      - 
+   * - ``ir-split`` (release 1.0 databases, drop split by layer group)
+     - ``bb98fc9`` (databases), the commit of ``ir-split.rst`` (scripts)
+     - drop split on the final database: VDD 9.91 mV, parts 9.70 mV;
+       VSS 8.55 mV, parts 8.32 mV
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
    * - ``grt-repair`` (``5_0_grt`` and ``5_1_grt`` from release 1.0's
        databases)
@@ -207,8 +218,8 @@ clock tree is built.  Area is the standard-cell area without taps.
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
 ``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``,
-``release-1.0.rst``, ``grt-repair.rst``, ``shift-timing.rst`` and
-``ir-activity.rst``; ``release.png`` and ``release-1.0.png`` are the final
+``release-1.0.rst``, ``grt-repair.rst``, ``shift-timing.rst``,
+``ir-activity.rst`` and ``ir-split.rst``; ``release.png`` and ``release-1.0.png`` are the final
 layouts (the closing run's layout is the same as release 1.0's), and
 ``eco-trial-routed.png`` is the layout of the routed ECO trial.  ``signoff.csv``
 holds the main figures of release 1.0's ``make signoff`` as ``signoff run

@@ -163,6 +163,7 @@ every stage writes; it may be a link to a cache folder.
 | `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, spares, scan-shift power, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, and last the worst paths (`make worst-paths`), which take no part in the verdict |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
 | `make activity` | the switching activity for power as SAIF files in `build/flow/activity/`: the bench's workload run on the synthesized netlist and a random scan shift on the final one, each in Verilator (`doc/physical.rst`, Switching activity) |
+| `make ir-split` | the static drop of each rail at its worst pin split by layer group, on the final database or on `IR_SPLIT_ODB` (`build/flow/reports/ir_split_6_final.txt`, `doc/physical.rst`, Where the drop was) |
 | `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, and the scan chain tables in `build/views/` |
 | `make worst-paths` | the three worst setup paths at SS in func, bist and tap and the three worst hold paths at FF in every mode, from the final database and its SPEF, each with its startpoint, endpoint, slack and stages (`build/flow/reports/worst_paths.tsv`); `make signoff` prints it |
 | `make release-pins RELEASE_ODB=...` | rewrites `signoff/release-1.0-pins.def`, the die, rows, macros and signal pins of release 1.0's final database, which the sign-off frozen check holds later releases to |
