@@ -319,8 +319,8 @@ off the macros.  Each arm of the L gets its own grid of three rows, 13
 columns in the lower arm and 9 in the upper one.  A grid point on a macro,
 its halo or a macro channel moves to the nearest free row, and is dropped
 where that row already holds an island within half a pitch.  A channel that
-ends on the core edge gets an island at that end, because a cell there is
-28 um or more from any island at the channel's mouth.  Before any cell is
+ends on the core edge gets an island at that end, because a cell there can
+be 28 um from an island at the channel's mouth.  Before any cell is
 created, the script measures every row point against the islands and stops
 where one lies farther than 21 um.
 
@@ -340,8 +340,9 @@ check-spares``) holds every placed functional cell to an island of each kind
 within 25 um, every spare input to its island's tie cell, every spare gate
 output to no load, and every spare flop to ``clk`` through tree buffers
 alone.  ``make check-spares-removed`` runs it on a copy of the database
-without the island at the closed end of a top-edge channel, where it must
-fail.  ``make views`` writes the spare table from the final database.
+without the island whose loss leaves a cell farthest from the others, where
+it must fail.  ``make views`` writes the spare table from the final
+database.
 
 Power grid
 ----------

@@ -1,6 +1,6 @@
-# Stops on a missing file, or on one that names too few of the pins, to
-# avoid a silent fall-back. Pins that it does not name take the activity
-# propagated from their inputs.
+# stops on a missing file, or on one that names too few of the pins, so that
+# nothing falls back silently; pins that it does not name take the activity
+# propagated from their inputs
 proc read_activity {saif} {
   if {![file readable $saif]} {
     puts "ERROR: no switching activity $saif"
