@@ -8,7 +8,7 @@ colours = {
     "u_r_output": 0xe7298a, "u_lane_ctrl": 0x66a61e, "u_pass_queue": 0xe6ab02,
     "u_input": 0xa6761d, "u_param_fifo": 0x1f78b4, "u_slot": 0xb2df8a,
     "u_matrix": 0xfb9a99, "u_pivot": 0xfb9a99, "u_param": 0xfb9a99,
-    "macro": 0x555555, "pin": 0x000000, "other": 0xbbbbbb,
+    "macro": 0x555555, "pin": 0x000000, "other": 0xbbbbbb, "spare": 0x000000,
 }
 
 layout = db.Layout()
@@ -39,8 +39,8 @@ for name, index in layers.items():
     colour = colours.get(name, 0x8c564b)
     props.fill_color = colour
     props.frame_color = 0x000000 if name in ("die", "macro") else colour
-    props.dither_pattern = 1 if name == "die" else 0
-    props.width = 2 if name == "die" else 0
+    props.dither_pattern = 1 if name in ("die", "spare") else 0
+    props.width = 2 if name in ("die", "spare") else 0
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.set_config("cell-box-visible", "false")
