@@ -407,6 +407,11 @@ C8      54.4% at the floorplan, die 29,524.5 um2 against the goal of 29,620
 C9      scan-shift power 35.6 mW against the workload's 67.7 mW
 C10     the chain check passes 26 of 26 on release 1.0's database with the
         shared trace and writes the same chain tables
-E1, E2  open: release 1.1, which adds the spare cells, has not been built
+E1      release 1.1: the chain check passes 26 of 26 with the 67 spare
+        flops on the chains (676 to 677 stages), and the scan shift
+        simulation passes on all 12 chains of the final netlist
+E2      release 1.1: the spare check passes 19 of 19, farthest functional
+        cell 22.8 um from an island, and fails every kind (31.2 um) with
+        the corner island removed
 E3-E5   open: release 1.2, the metal-only change, has not been made
 ======  ==================================================================

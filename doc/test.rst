@@ -103,21 +103,26 @@ NAME`` for the flops behind one clock gate, and ``test clock mux`` for the
 TCK branch, which ``clk`` drives in test mode.  A lockup latch is clocked by
 the branch of the segment before it.
 
-On the closing run's database the chains are:
+On release 1.1's final database, with the 67 spare flops on the free
+``clk`` branch, the chains are:
 
 =============  ======  =========  =======  ===================================================
 Chain          Stages  Inversion  Latches  Clock branches from ``scan_in``
 =============  ======  =========  =======  ===================================================
-0, 1           672     even       0        ``clk``
-4, 7, 8, 9     671     odd        0        ``clk``
-2              671     odd        1        ``clk``, ``u_r_output.u_storage_gate``
-3              671     odd        1        ``u_r_output.u_storage_gate``, ``clk``
-5              671     odd        1        ``clk``, ``u_pass_queue.u_storage_gate``
-6              671     odd        1        ``u_pass_queue.u_storage_gate``, ``clk``
-10             671     odd        1        ``clk``, ``u_pivot_gate``
-11             671.5   even       4        ``u_pivot_gate``, ``clk``, ``u_input.u_data_gate``,
+0, 1, 4, 7, 8  677     odd        0        ``clk``
+9              676     even       0        ``clk``
+2              677     odd        1        ``clk``, ``u_r_output.u_storage_gate``
+3              677     odd        1        ``u_r_output.u_storage_gate``, ``clk``
+5              677     odd        1        ``clk``, ``u_pass_queue.u_storage_gate``
+6              677     odd        1        ``u_pass_queue.u_storage_gate``, ``clk``
+10             676     even       1        ``clk``, ``u_pivot_gate``
+11             676.5   odd        4        ``u_pivot_gate``, ``clk``, ``u_input.u_data_gate``,
                                            ``clk``, test clock mux (ends in ``u_tap.tdo``)
 =============  ======  =========  =======  ===================================================
+
+Each chain is five or six stages longer than in release 1.0, whose chains
+had 671 to 672 stages, and the segments and lockup latches are those of
+release 1.0.
 
 Memory BIST
 -----------

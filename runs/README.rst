@@ -214,14 +214,35 @@ clock tree is built.  Area is the standard-cell area without taps.
      - not routed
      - 76,222, byte-equal to release 1.0
      - 
+   * - spare trial (scratch build, recorded in ``release-1.1.rst``)
+     - ``747a436``
+     - routed, no ECO; 16 sign-off checks pass
+     - +10.4 (func, global route)
+     - 0
+     - -0.3 (scan hop, FF, routed)
+     - 0
+     - 0 routed, 0 judged by the deck
+     - 
+     - 
+   * - ``release-1.1`` (make signoff, clean checkout, empty build)
+     - ``cb1d657``
+     - GDS and signoff: PASS
+     - +14.9 (func, SS)
+     - 0
+     - +4.8 (every mode, SS); +5.8 (FF)
+     - 0
+     - 0 routed, 0 judged by the deck
+     - 77,288
+     - 10,367
 
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
 ``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``,
 ``release-1.0.rst``, ``grt-repair.rst``, ``shift-timing.rst``,
-``ir-activity.rst`` and ``ir-split.rst``; ``release.png`` and ``release-1.0.png`` are the final
+``ir-activity.rst``, ``ir-split.rst`` and ``release-1.1.rst``;
+``release.png``, ``release-1.0.png`` and ``release-1.1.png`` are the final
 layouts (the closing run's layout is the same as release 1.0's), and
 ``eco-trial-routed.png`` is the layout of the routed ECO trial.  ``signoff.csv``
-holds the main figures of release 1.0's ``make signoff`` as ``signoff run
+holds the main figures of release 1.1's ``make signoff`` as ``signoff run
 --record`` wrote them, and sign-off's record check compares later runs
 with it.

@@ -10,58 +10,62 @@ macro and a 256-entry parameter queue in two 128x64 macros.  The block is
 one flat level in ASAP7 at 1.0625 GHz (941 ps at SS), with full scan,
 March C- memory BIST on all 11 macros and an IEEE 1149.1-style TAP.
 
-![routed layout](runs/release-1.0.png)
+![routed layout](runs/release-1.1.png)
 
-The picture is the final database of release 1.0 (cells coloured by
-unit, macros grey): the L-shaped die with the register file's notch at
-the top right, the matrix macros in mirrored pairs wrapping the inside
-corner, and the parameter macros on the bottom edge.
+The picture is the final database of release 1.1 (cells coloured by
+unit, macros grey, spare islands framed in black): the L-shaped die with
+the register file's notch at the top right, the matrix macros in mirrored
+pairs wrapping the inside corner, and the parameter macros on the bottom
+edge.
 
 ## Targets and results
 
-**Release 1.0 is commit `bb98fc9`.**  One `make -j4 signoff THREADS=8`
+**Release 1.1 is commit `cb1d657`.**  One `make -j4 signoff THREADS=8`
 from a clean checkout of that commit, into an empty build folder, ran to
 GDS, the hand-off views and the project's own checks, and ended in
-**SIGNOFF PASS**: `signoff run signoff/qrd.toml --record` passes 28 checks
-in all five modes at SS, TT and FF, with 6 not applicable, and every own
-check passed (record `runs/release-1.0.rst`, `runs/signoff.csv`).  The
-figures below come from that run.  It rebuilt the closing run's database
-byte for byte (`runs/closing.rst`).
+**SIGNOFF PASS**: `signoff run signoff/qrd.toml --record` passes 29
+checks in all five modes at SS, TT and FF, with 5 not applicable (antenna, rebuilt, levels, faults, record), and
+every own check passed (record `runs/release-1.1.rst`, `runs/signoff.csv`).
+The figures below come from that run.  Release 1.1 is release 1.0's RTL,
+synthesized to the same netlist, with 67 islands of spare cells for
+metal-only changes (804 cells) on release 1.0's outline, pins and bump
+position, and with the flow's open items of release 1.0 closed.
 
-Commits after the release change no RTL and no database of the release.
-Four touch the ECO stage: `c9ca1c8` passes the scan's hold margin in ps
-as `find_timing_paths` expects (it was scaled to seconds, so only hold
-misses were listed), `acf55b9` and `a8f7dec` list slack to 0.001 ps and
-report an endpoint exactly at the margin, and `26846a5` reads the kit's
-slew limit from one setting.  On the release
-database the worst hold is +6.19 ps, beyond the 5 ps margin, and the func
-scan lists the same 10 pins, so the stage would make the same four moves.
-`bad3714` and `16e9606` add reset sweeps to the testbench, which pass on
-the RTL and on the release netlists (`doc/verification.rst`).  The rest
-are documents and `runs/`.
+Commits after release 1.1 change no RTL and no database of the release:
+`d9597b5` moves the IR stage's setup into `flow/ir_setup.tcl` (its output
+on release 1.0's placed database is byte for byte the same), `9bfb281`
+adds `make ir-split`, `543a11c` frames the spare islands in the layout
+picture, and the rest are documents and `runs/`.
+
+**Release 1.0 is commit `bb98fc9`** (`runs/release-1.0.rst`), without
+spare cells.  Both are rebuilt as described under "Building and testing".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, with OCV | setup +16.6 ps at SS in func, bist and tap; +368.5 ps in shift and capture at 10 ns | release 1.0 |
-| Hold | no negative slack at SS and FF | +6.2 ps at FF and +18.5 ps at SS in every mode | release 1.0 |
-| Scan | 12 chains within 8 flops, no hop over 80 um but across the notch | 12 chains of 671 to 672 stages, the TDO chain 671.5; longest hop 49.5 um; 9 lockup latches; shift simulation passes on all 12 | release 1.0 |
-| Throughput | at most 400 cycles per matrix | 369 | release 1.0 (bench) |
-| Rotation loop | at most 20 cycles | 20 | release 1.0 (bench) |
-| BIST time | within 3,000 core cycles | 2,565 on the final netlist | release 1.0 (own BIST simulation) |
-| BIST fault report | macro and address of an injected fault | stuck-at 0 and 1, CFin and CFid each reported with their macro and address on the final netlist | release 1.0 |
-| Size | about 73,000 cells at synthesis and 76,000 placed (corrected from 48,000 placed instances after the first synthesis) | **76,222 cells** placed (73,559 at synthesis), 11 macros, 93,572 taps, fill and decap cells | release 1.0 |
-| Outline | 2:1, top-right third by half notched, 54% at the start | 243.0 x 121.5 um die (29,524.5 um2, goal 29,620), 81.0 x 60.75 um notch; 54.4% at the floorplan | release 1.0 |
-| Utilization of the L | at most 70% placed | 56.6% placed (taps counted, fill aside) | release 1.0 |
-| SLVT share | at most 25% of cells | 0.23% (172 cells) | release 1.0 |
-| Clock-pin slew | at most 60 ps at TT | 35.6 ps | release 1.0 |
-| Port registers from the mean arrival | 5% of the period (47 ps) | 37.8 ps at SS | release 1.0 |
-| Routing | M1 to M7, no overflow, clean | no overflow at global route; 0 violations after detailed route, nothing above M7 | release 1.0 |
-| DRC, LVS | kit deck, no class beyond a stock block's | 0 judged violations; 0 shorts, 0 opens (traced) | release 1.0 |
-| Static IR drop | at most 2.4% at the workload's power | 1.41% VDD, 1.22% VSS at 70.1 mW | release 1.0 |
-| Power | | 70.1 mW at TT on the workload, 36.6 mW of it the macros; scan shift 35.6 mW (53%) | release 1.0 |
-| Electrical | Liberty's slew and capacitance | 0 pins over; worst slew 309.7 ps at SS (limit 320) | release 1.0 |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | release 1.0 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | release 1.0 |
+| Clock | 941 ps at SS, 0.63 V, 100 C, with OCV | setup +14.9 ps at SS in func, bist and tap; +355.3 ps in shift and capture at 10 ns | release 1.1 |
+| Hold | no negative slack at SS and FF | +4.8 ps at SS, +7.0 ps at TT and +5.8 ps at FF in every mode | release 1.1 |
+| Scan | 12 chains within 8 flops, no hop over 80 um but across the notch | 12 chains of 676 to 677 stages, the TDO chain 676.5, the 67 spare flops included; longest hop 49.1 um; 9 lockup latches; shift simulation passes on all 12 | release 1.1 |
+| Spare cells | about 70 islands, every functional cell within 25 um of each kind | 67 islands, 804 cells (1.0% of the placed cells); farthest functional cell 22.8 um | release 1.1 |
+| Throughput | at most 400 cycles per matrix | 369 | release 1.1 (bench) |
+| Rotation loop | at most 20 cycles | 20 | release 1.1 (bench) |
+| BIST time | within 3,000 core cycles | 2,565 on the final netlist | release 1.1 (own BIST simulation) |
+| BIST fault report | macro and address of an injected fault | stuck-at 0 and 1, CFin and CFid each reported with their macro and address on the final netlist | release 1.1 |
+| Size | about 73,000 cells at synthesis and 76,000 placed (corrected from 48,000 placed instances after the first synthesis) | **77,288 cells** placed in sign-off's count, 804 of them spares (73,559 at synthesis), 11 macros | release 1.1 |
+| Outline | 2:1, top-right third by half notched, 54% at the start | 243.0 x 121.5 um die (29,524.5 um2, goal 29,620), 81.0 x 60.75 um notch; 54.4% at the floorplan; pins and outline equal to release 1.0's | release 1.1 |
+| Utilization of the L | at most 70% placed | 57.1% placed (taps counted, fill aside) | release 1.1 |
+| SLVT share | at most 25% of cells | 0.22% (169 cells, 67 of them spare buffers) | release 1.1 |
+| Clock-pin slew | at most 60 ps at TT | 31.7 ps | release 1.1 |
+| Port registers from the mean arrival | 5% of the period (47 ps) | 42.7 ps at SS | release 1.1 |
+| Routing | M1 to M7, no overflow, clean | no overflow at global route; 0 violations after detailed route and after the ECO, nothing above M7 | release 1.1 |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 judged violations; 0 shorts, 0 of 77,327 nets open (traced) | release 1.1 |
+| Static IR drop | at most 2.4% at the workload's power | 1.41% VDD, 1.22% VSS at 70.3 mW | release 1.1 |
+| Power | | 70.3 mW at TT on the workload, 36.6 mW of it the macros; scan shift 7.18 mW with simulated random shift data | release 1.1 |
+| Electrical | Liberty's slew and capacitance | 0 pins over; worst slew 299.8 ps at SS (limit 320) | release 1.1 |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | release 1.1 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | release 1.1 |
+
+Release 1.0's figures, and the reason for each one that moved by more
+than 2%, are in `runs/release-1.1.rst`.
 
 ## What is closed and what is open
 
@@ -69,7 +73,8 @@ Closed:
 
 - The specification (`doc/specification.rst` and its chapters, with the
   integration notes) and the design review table (`doc/design_review.rst`),
-  with the review of the first full pass.
+  with the review of the first full pass and rows E1 and E2 of the review
+  of the spare cells.
 - The bit-exact reference model, the full RTL at `SLOTS` = 8 and the
   self-checking testbench, whose assertions are armed after the first reset
   in every run, random starts included; coverage and mutants pass and run
@@ -78,61 +83,74 @@ Closed:
 - RTL frozen at commit `4dadaf6`, with one change after the freeze at
   commit `8dee439` whose reason is the first release run's rtl check: constant
   and unread registers left the RTL, and flops keep their RTL names.
+  Releases 1.0 and 1.1 synthesize to the same netlist.
 - Scan stitched by placement in 12 chains with lockup latches
   (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`); the clock tree with the
   gates, the test clock mux and the macros on taps of the register tree
   (`flow/clock_balance.tcl`); each register's clock branch is traced by one
-  procedure (`flow/clock_branch.tcl`), which the clock balancing and the
-  chain check both call.
+  procedure (`flow/clock_branch.tcl`), which the clock balancing, the
+  chain check and the spare check call.
+- Spare cells for metal-only changes: 67 islands of 12 cells (804 cells)
+  on an 18 um grid with islands at the closed ends of the macro channels,
+  every functional cell within 22.8 um of each kind, the spare flops on the
+  chains (`flow/spares.tcl`, `doc/physical.rst`, `runs/release-1.1.rst`).
 - Shift timed through the clock gates that `scan_en` holds open: the flow
   reads the kit's Liberty with the clock gates' falling-only arc condition
   left out, as sign-off does, so the shift reports time every endpoint and
   the shift timing model has arcs on every scan and functional port
-  (`runs/shift-timing.rst`).
+  (`runs/shift-timing.rst`), which `make check-liberty` holds.
 - Outline derived at the specification's 54% (243.0 x 121.5 um), and a power
   grid fed from a chosen position of the bump array, with the flow's IR
-  stage fed like sign-off's.
+  stage fed like sign-off's and reading the project's own simulated
+  activity (`runs/ir-activity.rst`); the drop split by layer on release
+  1.1's database (`make ir-split`, `runs/ir-split.rst`).
 - Hold repaired in capture and shift as well as in the functional mode,
   after the tree and after global routing, with slew and capacitance
-  repaired on the global route's parasitics (`runs/hold-trial.rst`); every
-  mode is reported before detailed routing, which stops on a hold miss.
-- An ECO stage on the routed database in the flow (`flow/eco*.tcl`,
-  `runs/eco-trial.rst`).
+  repaired on the global route's parasitics by one sequence
+  (`flow/grt_repair.tcl`); every mode is reported before detailed
+  routing, which stops on a hold miss.
+- An ECO stage on the routed database in the flow (`flow/eco*.tcl`):
+  in release 1.1 it put two delay cells on scan hops and moved three
+  drivers to SLVT, and only their nets and neighbours were routed again.
 - Hand-off views from `make views`: GDS, LEF, Liberty of func, shift and
   capture at SS and FF, netlist, SPEF, a standalone SDC for each mode, pin
-  orders for both neighbours and the chip, and the scan chain tables
-  (`doc/integration.rst`); the TAP register map and test-mode setup
-  (`doc/test.rst`).
-- Release 1.0 at commit `bb98fc9`: one `make signoff` from an empty build
-  folder, SIGNOFF PASS, with its record, views and own checks
-  (`runs/release-1.0.rst`).
+  orders for both neighbours and the chip, the scan chain tables and the
+  spare table (`doc/integration.rst`); the TAP register map and test-mode
+  setup (`doc/test.rst`).
+- Release 1.0 at commit `bb98fc9` and release 1.1 at commit `cb1d657`:
+  each one `make signoff` from an empty build folder, SIGNOFF PASS, with
+  its record, views and own checks (`runs/release-1.0.rst`,
+  `runs/release-1.1.rst`).
 - A `[frozen]` table in the sign-off configuration that holds later
   releases to release 1.0's outline, pins and pin order
   (`signoff/release-1.0-pins.def`, `doc/integration.rst`), and a list of
   the worst paths of every mode for the release record (`make
   worst-paths`).
 - The project's own checks, each seen to fail once on a bad input, run in
-  `make signoff`: floorplan, chains, cells, scan-shift power, the written
-  SDC read back, the pin orders against the LEF, and the scan shift,
-  four-state reset and BIST netlist simulations.
+  `make signoff`: floorplan, chains, cells, spares (also on a copy without
+  one island, where it must fail), scan-shift power, the written SDC read
+  back, the timing models' arcs, the pin orders against the LEF, and the
+  scan shift, four-state reset and BIST netlist simulations.
 
-Open (each stands in `signoff/pending` with its figure and cause):
+Open (each stands in `signoff/pending` with its figure and cause, or is
+the next release's):
 
-- The placed size is 76,222 cells against the requirements' 48,000
+- The placed size is 77,288 cells against the requirements' 48,000
   instances: the parameter unit and the lane are about twice their planned
   size, so the specification corrects the plan to about 76,000 placed cells
   (`runs/synth-trial.rst`).
-- The ECO stage's rerouting form (delay cells, their neighbours unrouted,
-  a retry on DRT-1231) has been routed to the end in one trial only, on
-  release 1.0's database at a raised 8 ps hold margin: clean, and six
-  sign-off checks pass on it, but it took 1 h 30 min and 26.4 GB, and an
-  OpenROAD timing session that read its SPEF crashed, cause not found
-  (`runs/eco-trial.rst`).  Release 1.0 needed only the wiring-free form.
 - One mutant survives (a reset value of the BIST address index,
   unobservable at the ports).
 - The register-file macros have only a typical timing view and no layout:
   paths through them are estimates and their GDS cells are empty.
-- The drop's split by layer was measured on the release database only.
+- Release 1.2, the functional change in metal alone on release 1.1's base
+  layers, has not been made, so review rows E3 to E5 stay open.
+- Known weaknesses: an OpenROAD timing session that read an ECO database's
+  SPEF for both corners at once crashed with signal 11, cause not found
+  (`runs/eco-trial.rst`; the flow has no such session after the ECO).
+  The workload netlist that feeds the activity is
+  replayed from the RTL run's inputs and its outputs are not compared with
+  the RTL's (`runs/ir-activity.rst`).
 
 ## Layout of the repository
 
