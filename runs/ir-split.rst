@@ -98,3 +98,38 @@ made and recorded.  ``make`` was given ``-o`` for the copied databases and
 activity so that it did not rebuild them, and a clean ``make ir-split``
 from synthesis was not run.  The split was not compared with sign-off's
 own drop analysis layer by layer, since sign-off reports the drop at its worst point alone.
+
+Release 1.1
+-----------
+
+``make ir-split`` of commit ``543a11c`` ran on release 1.1's final
+database (commit ``cb1d657``) with that run's workload activity, on two
+cores in 12 minutes.  Its report, ``ir_split_6_final.txt``:
+
+::
+
+   VDD: worst instance u_matrix\[1\].u_ram.u_macro (VDD at 236.6600, 40.2240), drop 9.92 mV, 1.42% of 0.70 V
+   M9                                2.16     0.309
+   V8                                0.24     0.034
+   M8                                2.03     0.290
+   V7                                0.10     0.014
+   M7                                0.37     0.053
+   M5 and M6 with V5 and V6          3.15     0.450
+   rails (M1 to M4, V1 to V4)        1.58     0.226
+   sum of the groups                 9.63     1.376
+
+   VSS: worst instance clkbuf_macro_u_matrix_1_u_ram_u_macro (VSS at 229.8240, 51.8400), drop 8.56 mV, 1.22% of 0.70 V
+   M9                                1.25     0.179
+   V8                                0.26     0.037
+   M8                                2.62     0.374
+   V7                                0.06     0.009
+   M7                                0.29     0.041
+   M5 and M6 with V5 and V6          1.24     0.177
+   rails (M1 to M4, V1 to V4)        2.60     0.371
+   sum of the groups                 8.32     1.189
+
+The worst pins are those of release 1.0 and every part is within 0.07 mV
+of release 1.0's, since the grid and the bumps did not change and the
+spares add little current.  Sign-off gives 1.41% and 1.22% on the same
+pins.  M8 and M9 together carry 4.2 mV of the 9.9 mV on VDD, and M5 and M6
+are the largest single part.

@@ -182,22 +182,24 @@ every stage writes; it may be a link to a cache folder.
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
 | `make activity` | the switching activity for power as SAIF files in `build/flow/activity/`: the bench's workload run on the synthesized netlist and a random scan shift on the final one, each in Verilator (`doc/physical.rst`, Switching activity) |
 | `make ir-split` | the static drop of each rail at its worst pin split by layer group, on the final database or on `IR_SPLIT_ODB` (`build/flow/reports/ir_split_6_final.txt`, `doc/physical.rst`, Where the drop was) |
-| `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, and the scan chain tables in `build/views/` |
+| `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, the scan chain tables and the spare table in `build/views/` |
 | `make worst-paths` | the three worst setup paths at SS in func, bist and tap and the three worst hold paths at FF in every mode, from the final database and its SPEF, each with its startpoint, endpoint, slack and stages (`build/flow/reports/worst_paths.tsv`); `make signoff` prints it |
 | `make release-pins RELEASE_ODB=...` | rewrites `signoff/release-1.0-pins.def`, the die, rows, macros and signal pins of release 1.0's final database, which the sign-off frozen check holds later releases to |
-| `make check-views` | the written SDC read back beside the views alone, and the pin orders against the LEF |
+| `make check-views` | the written SDC read back beside the views alone, the timing models' arcs (`make check-liberty`), and the pin orders against the LEF |
 | `python3 -m pytest -q model` | the reference model's tests |
 | `tests/unit/run.sh`, `tests/bist/run.sh` | unit benches of the arithmetic and of the BIST and TAP |
 
-A release is named by its commit, never by a tag.  Release 1.0 is rebuilt
-from a fresh clone with its build folder linked to an empty folder:
+A release is named by its commit, never by a tag.  A release is rebuilt
+from a fresh clone with its build folder linked to an empty folder, at
+`cb1d657` for release 1.1 or `bb98fc9` for release 1.0:
 
-    git checkout bb98fc9
+    git checkout cb1d657
     ln -sfn /path/to/empty/folder build
     make -j4 signoff THREADS=8
 
 A stage is redone when the content of its inputs changes.  `make -j4
-signoff THREADS=8` took 3 h 3 min for release 1.0, 1 h 19 min of it in
-detailed routing (25.6 GB at its peak, so only one fits this machine at a
-time) and 50 min in the views, the own checks and `signoff`.  The stages after detailed routing are
-independent sessions and may run side by side (`make -j4 signoff`).
+signoff THREADS=8` took 4 h 35 min for release 1.1: 1 h 21 min in
+detailed routing (25.9 GB at its peak, so only one fits this machine at a
+time), 54 min in the ECO with its own detailed route (30.0 GB), and 1 h
+19 min in the views, the own checks and `signoff`.  The activity
+simulations and the IR stage run beside the flow under `make -j4`.
