@@ -128,7 +128,7 @@ cores in 12 minutes.  Its report, ``ir_split_6_final.txt``:
    rails (M1 to M4, V1 to V4)        2.60     0.371
    sum of the groups                 8.32     1.189
 
-The worst pins are those of release 1.0 and every part is within 0.07 mV
+The worst pins are those of release 1.0 and every part is within 0.01 mV
 of release 1.0's, since the grid and the bumps did not change and the
 spares add little current.  Sign-off gives 1.41% and 1.22% on the same
 pins.  M8 and M9 together carry 4.2 mV of the 9.9 mV on VDD, and M5 and M6

@@ -150,7 +150,10 @@ the next release's):
   (`runs/eco-trial.rst`; the flow has no such session after the ECO).
   The workload netlist that feeds the activity is
   replayed from the RTL run's inputs and its outputs are not compared with
-  the RTL's (`runs/ir-activity.rst`).
+  the RTL's (`runs/ir-activity.rst`).  Why the hold of `scan_in[4]` into
+  the head of chain 4 fell to +4.8 ps at SS after the ECO was not traced
+  (`runs/release-1.1.rst`).  The ok/FAIL scaffolding of the check scripts
+  is repeated in five of them.
 
 ## Layout of the repository
 
