@@ -47,15 +47,12 @@ for inst in block.getInsts():
 # spare islands drawn as a frame round their cells, grown so that they show
 islands = {}
 for inst in block.getInsts():
-    name = inst.getName()
-    if name.startswith("spare_"):
-        box = inst.getBBox()
-        island = islands.setdefault(name.split("_")[1], [box.xMin(), box.yMin(), box.xMax(), box.yMax()])
-        island[:] = [min(island[0], box.xMin()), min(island[1], box.yMin()),
-                     max(island[2], box.xMax()), max(island[3], box.yMax())]
-for x0, y0, x1, y1 in islands.values():
-    grow = 1.2 * dbu
-    emit("spare", odb.Rect(int(x0 - grow), int(y0 - grow), int(x1 + grow), int(y1 + grow)))
+    if inst.getName().startswith("spare_"):
+        islands.setdefault(inst.getName().split("_")[1], []).append(inst.getBBox())
+grow = int(1.2 * dbu)
+for boxes in islands.values():
+    emit("spare", odb.Rect(min(box.xMin() for box in boxes) - grow, min(box.yMin() for box in boxes) - grow,
+                           max(box.xMax() for box in boxes) + grow, max(box.yMax() for box in boxes) + grow))
 
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
