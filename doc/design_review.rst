@@ -354,6 +354,86 @@ reviewed once against the requirements, the plan and release 1.0's files.
      - signoff equiv against the resynthesized RTL of release 1.2; open,
        release 1.2 has not been made
 
+Review of the change of release 1.2
+-----------------------------------
+
+The plan's section on the change of release 1.2 was reviewed once against
+the requirements, the implemented RTL of the op queue and the TAP, the
+constraints, the spare insertion and ECO scripts, and the sign-off
+configuration with the description of the sign-off logic checks.  Every
+row is open until release 1.2's run, because that run has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A START variant with tag 3 is dropped, but the register file still
+       streams its 64 beats.  The next START on tag 3 loads them and
+       returns their R rows and parameters under tag 3.  Under another
+       tag they are discarded as a second operand error that points away
+       from the cause.
+     - serious
+     - the specification states that a dropped op has no beats in this
+       slot and what becomes of beats sent for it, that the chip must not
+       send variants to a slot of IDCODE version 1 or 2, and that a core
+       reset is the recovery after an op error
+     - the bench's ``reserved_ops`` run: each reserved bit alone and all
+       eight, with START, an unknown opcode and tag 15, at a full op queue
+       and back to back with a valid START, the dropped op's 64 beats on
+       the next START's tag and on another, IDCODE through the TAP
+   * - F2
+     - Wiring ``op_code[11:4]`` straight into spare NOR and NAND gates
+       fails the sign-off port-buffer item on all eight ports, since in
+       release 1.1 they had no loads and needed no buffer.
+     - serious
+     - each reserved port first enters a spare inverter or buffer, the
+       AND on ``op_code[12]`` sits after that port's existing buffer, and
+       the setup estimate counts the extra stage
+     - signoff's electrical check on release 1.2
+   * - F3
+     - The plan made ``rtl/`` release 1.2's and also rebuilt the base with
+       release 1.1's RTL.  Built from ``rtl/``, the base differs from
+       release 1.1 and the checksum stop ends every build.  Built another
+       way, rtl and gatesim would judge the wrong netlist.
+     - serious
+     - the base is built from release 1.1's own tree, taken from commit
+       ``cb1d657`` into the build; ``rtl/``, the bench and the sign-off
+       configuration are release 1.2's, and files.synth is release 1.2's
+       resynthesized netlist
+     - the base checksum comparison in release 1.2's build, and signoff's
+       rtl, equiv and gatesim on release 1.2
+   * - F4
+     - Every spare gate, tie cell and tie net is dont_touch, so OpenDB
+       refuses to rewire them and the patch script stops.  Once patched,
+       the spare check fails on the used cells, whose inputs leave the tie
+       and whose outputs drive nets.
+     - serious
+     - the patch lifts dont_touch only on the cells and tie nets that it
+       uses and sets it again; the spare check takes the used cells from
+       the patch, holds only the unused ones to its rules and reports the
+       reach they leave
+     - the spare check on release 1.2, and again with one used cell left
+       off the patch's list, where it must fail
+   * - F5
+     - The chip's scan patterns come from release 1.1's netlist, in which
+       ``op_code[11:4]`` are unused and the IDCODE differs, so good
+       release 1.2 dies fail them.  Release 1.1's views had no arcs on
+       those pins, so the chip may have left them undriven, and a
+       floating pin drops STARTs.
+     - serious
+     - the hand-off states that ``op_code[11:4]`` are live inputs, driven
+       low by the current issue stage and timed with the new arcs, and
+       that scan patterns must be generated again from the changed
+       netlist; "Production test" names these pins as held in capture
+     - "Integration notes" and "Production test" of release 1.2, and the
+       timing models' arc check
+
 Status
 ------
 
@@ -413,5 +493,7 @@ E1      release 1.1: the chain check passes 26 of 26 with the 67 spare
 E2      release 1.1: the spare check passes 19 of 19, farthest functional
         cell 22.8 um from an island, and fails every kind (31.2 um) with
         the corner island removed
-E3-E5   open: release 1.2, the metal-only change, has not been made
+E3-E5   open until release 1.2's run: the metal-only change has not been
+        made
+F1-F5   open until release 1.2's run, which has not been made
 ======  ==================================================================

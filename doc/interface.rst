@@ -76,24 +76,28 @@ Decoded ops
 Bits of op_code   Field
 ================  ====================================================
 15:12             opcode
-11:4              reserved, ignored
+11:4              reserved, must be 0
 3:0               tag of the matrix
 ================  ====================================================
 
-=======  ========  ====================================================
-Opcode   Name      Action
-=======  ========  ====================================================
-0x1      START     triangularize the next matrix on the operand stream
-                   under this tag
-others   (none)    dropped, and the op error flag is set
-=======  ========  ====================================================
+==============================  ========  ===================================
+Op                              Name      Action
+==============================  ========  ===================================
+opcode 0x1, bits 11:4 zero,     START     triangularize the next matrix on
+tag 0 to 14                               the operand stream under this tag
+opcode 0x1, tag 15              (none)    dropped, op error flag set
+any other opcode                (none)    dropped, op error flag set
+any op with a bit of 11:4 set   (none)    dropped, op error flag set, whatever
+                                          its opcode and tag
+==============================  ========  ===================================
 
 ``op_ready`` is high while the op queue (four entries) has space, and it
 is low while a BIST request is pending or BIST runs.  It never depends on
 ``op_code``.  An accepted op is checked at the head of the queue:
 
-* An unknown opcode, or START with tag 15, is dropped and sets the sticky
-  op error flag.
+* An op with any of bits 11:4 set, an unknown opcode, or START with tag 15
+  is dropped and sets the sticky op error flag.  The ops behind it go on
+  as if it had not been sent.
 * START whose tag is held by a matrix in flight waits at the queue head
   until that matrix retires, and the ops behind it wait too.
 * Otherwise START takes a free slot as soon as one exists.  Slots are
@@ -105,6 +109,26 @@ exactly SLOTS matrices are loaded and the next START waits.
 A matrix is in flight from the cycle its START takes a slot until its last
 R beat has entered the R output queue and its last parameter beat has
 entered the parameter queue.
+
+Bits 11:4 are kept for op variants of later issue stages.  A slot whose
+IDCODE version (bits 31:28) is 1 or 2 implements none of them, so the chip
+must not send it a variant.  A variant that reaches a slot of version 2 is
+dropped like any op with a reserved bit set, while a slot of version 1
+ignores bits 11:4 and would run it as a plain START.
+
+A dropped op has no beats in this slot.  Beats that the register file
+sends for it stay on the operand stream, where the slot of the next START
+takes them under the stream's rules (see Operand stream).  While no slot
+is loading they wait.  If the next START has the same tag, its
+slot loads them as its own matrix and returns their R rows and parameters
+under that tag, and its own 64 beats are then taken in the same way by
+the START after it.  If the next START has another tag, they are
+accepted and discarded while its slot loads, and set the sticky operand
+error flag.  In both cases the results no longer match the ops that the
+issue stage sent, so the recovery after an op error is a core reset.  The
+reset clears both error flags, the op queue and every matrix in flight.
+Beats that the register file still offers after it are taken by the next
+START, so the register file must drop them as well.
 
 Operand stream
 --------------
@@ -240,16 +264,16 @@ is 4 bits, captures ``0b0001`` and resets to IDCODE.  TDI is sampled and
 TMS acts on the rising edge of ``tap_tck``, and TDO changes on the falling
 edge.  TDO is low when no register is shifting.
 
-===========  ======  ============  ===========================================
-Instruction  Code    Data register
-===========  ======  ============  ===========================================
-IDCODE       0x1     32 bits       ``0x1000_D001``
-MBIST_CTRL   0x8     1 bit         bit 0: BIST request, a level
-MBIST_STATUS 0x9     32 bits       captured status, see below; shifting in
-                                   writes nothing
-BYPASS       0xF     1 bit         captures 0
-(others)             1 bit         bypass
-===========  ======  ============  ===========================================
+============  ======  =============  =========================================
+Instruction   Code    Data register  Contents
+============  ======  =============  =========================================
+IDCODE        0x1     32 bits        ``0x2000_D001``, version 2 in bits 31:28
+MBIST_CTRL    0x8     1 bit          bit 0: BIST request, a level
+MBIST_STATUS  0x9     32 bits        captured status, see below; shifting in
+                                     writes nothing
+BYPASS        0xF     1 bit          captures 0
+(others)              1 bit          bypass
+============  ======  =============  =========================================
 
 MBIST_CTRL captures its current value and updates on Update-DR.  It is
 cleared by a TAP reset and also whenever the controller enters
@@ -313,4 +337,12 @@ BIST request while matrices are in flight    they complete, then BIST runs
 BIST request edge during a core reset        ignored
 TAP reset during BIST                        BIST completes
 core reset during BIST                       BIST abandoned, state idle
+op with a reserved bit set, then START,      op dropped with the op error
+no beats sent for the op                     flag, START runs as if the op
+                                             had not been sent
+dropped op's beats sent, next START has      START's slot loads them as its
+the same tag                                 matrix, its own beats go to the
+                                             following START
+dropped op's beats sent, next START has      beats discarded with the operand
+another tag                                  error flag, START loads its own
 ===========================================  =================================

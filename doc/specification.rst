@@ -29,7 +29,8 @@ Operation
 
 A START op from the issue stage names a tag (0 to 14).  The op queue
 allocates a free slot to it, and the slot's matrix macro is loaded from the
-operand stream, 64 beats of two elements each.  Once loaded, the slot
+operand stream, 64 beats of two elements each.  Any other op, and every op
+with a reserved bit set, is dropped and sets the op error flag.  Once loaded, the slot
 triangularizes its matrix column by column.  For column ``j`` the pivot is
 row ``j`` and the targets are rows ``j+1`` to 15, in increasing order.  A
 matrix needs 92 rotations and 364 element-pair updates.
@@ -242,3 +243,33 @@ A budget is the delay outside the block, counted from the mean arrival of
 the clock at the block's registers.  Each interface's figure applies to
 all of its pins, so a ready output carries its interface's output budget.
 Every input is driven by BUFx4_ASAP7_75t_L and every output drives 10 fF.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a functional change made after masks.  It is built in metal
+and via layers up to M7 on the base layers of release 1.1, with spare
+cells, so the pins, the outline and the LEF stay those of release 1.1.
+
+==================  ==========================================================
+Change              Behaviour from release 1.2
+==================  ==========================================================
+reserved op bits    Bits 11:4 of a decoded op must be zero.  An op with any
+                    of them set is dropped at the queue head and sets the
+                    sticky op error flag, whatever its opcode and tag.
+                    Release 1.1 ignored these bits.
+IDCODE version      IDCODE reads ``0x2000_D001`` instead of ``0x1000_D001``.
+==================  ==========================================================
+
+The issue stage's next revision carries op variants in bits 11:4.  A
+variant that this slot does not implement must not run as a plain START,
+which is what release 1.1 would do with it.  The new IDCODE version lets
+test and software tell the metal revision apart.  The chip must not send a
+variant to a slot of version 1 or 2, because neither implements one.
+
+A dropped op has no operand beats in this slot, so beats sent for it are
+loaded by the next START of the same tag or discarded as operand errors,
+and the recovery after an op error is a core reset.  "QRD slot interface"
+gives these outcomes in Decoded ops and in Ordering where requests meet.
+Because ``op_code[11:4]`` are now read, they are live inputs with timing
+arcs, which the issue stage drives low.

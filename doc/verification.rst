@@ -53,8 +53,9 @@ The core clock period comes from ``+period_ns`` and ``tap_tck`` runs at
 rising edge of ``clk`` and outputs are sampled at the edge.  The op and
 operand drivers hold ``op_valid`` and ``opnd_valid`` until the transfer
 and drive random values on ``op_code`` and ``opnd_data`` while invalid.
-START ops carry random reserved bits, and configuration beats carry
-random reserved bits.
+Configuration beats carry random reserved bits.  A START op carries zero
+in bits 11:4, because from release 1.2 any of them set drops the op, and
+the ``reserved_ops`` run sets them on purpose.
 
 The following checks run in every run, at every edge:
 
@@ -164,6 +165,17 @@ reset_cross   A core reset at each cycle offset around the BIST request
               both resets together at each cycle offset around it.  Each
               reset alone and both together at each offset of the op error
               flag's crossing.
+reserved_ops  Ops with each of bits 11:4 set alone and with all eight set,
+              each as START, as an unknown opcode and as START with tag
+              15, are dropped and set the op error flag.  They are sent
+              at a full op queue and back to back with a valid START,
+              and the ops behind them run and match the model.  A dropped
+              op's 64 beats are streamed ahead of the next START's, once
+              with that START on the same tag, whose slot must return
+              the dropped op's matrix, and once on another tag, where
+              they must be discarded with the operand error flag and the
+              START's own matrix returned.  IDCODE reads ``0x2000_D001``
+              through the TAP.
 bist_fault    Idempotent coupling faults in ``u_pivot``, ``u_matrix[2]``
               and ``u_param[1]`` at once, set through the macro models'
               plusargs.  BIST must report the three fail flags, the
@@ -184,6 +196,7 @@ The runs and their plusargs are:
    +test=corners
    +test=config
    +test=errors
+   +test=reserved_ops
    +test=tap
    +test=reset_core
    +test=reset_tap
@@ -199,8 +212,9 @@ The runs and their plusargs are:
 
 The last entry is one line in ``design.json``.
 
-All twelve take about 9 s together in Verilator on the RTL, of which
-``reset_cross`` takes 4 s and ``bist_fault`` 3 s.
+The twelve runs of release 1.1 take about 9 s together in Verilator on
+the RTL, of which ``reset_cross`` takes 4 s and ``bist_fault`` 3 s.  The
+``reserved_ops`` run is new in release 1.2 and has not been run yet.
 
 Throughput and loop length
 --------------------------

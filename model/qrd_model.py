@@ -1,4 +1,5 @@
-"""Bit-exact reference model of the QRD slot arithmetic.
+"""Bit-exact reference model of the QRD slot arithmetic, with the op and
+operand stream rules that decide which matrix each slot loads.
 
 Integers only.  Elements are (re, im) tuples of signed 16-bit values, c is an
 unsigned Q1.15 integer (32768 is 1.0).  The algorithm and its widths are
@@ -247,3 +248,55 @@ def triangularize(words64, shift, sat):
             r_beats.append(pack_word(row[2 * word], row[2 * word + 1]))
     param_beats = [pack_params(rot[4], rot[5]) for rot in rotations]
     return r_beats, param_beats
+
+
+OPCODE_START = 0x1
+CONFIG_TAG = 15
+RESERVED_OP_BITS = 0x0FF0
+MATRIX_BEATS = ROWS * WORDS
+
+
+def decode_op(op_code):
+    """Tag of a START that takes a slot, or None for an op that the queue head drops."""
+    opcode = (op_code >> 12) & 0xF
+    tag = op_code & 0xF
+    if op_code & RESERVED_OP_BITS or opcode != OPCODE_START or tag == CONFIG_TAG:
+        return None
+    return tag
+
+
+def config_setting(data):
+    return data & 0x3, bool((data >> 4) & 1)
+
+
+def front_end(ops, beats):
+    """Matrices loaded from the operand stream for a sequence of ops.
+
+    ops are op_code values in the order of the op port, beats are (tag, data)
+    in the order of the operand stream.  Slots load in the order of the START
+    ops, and the oldest loading slot takes each beat, so the outcome does not
+    depend on timing.  Returns the loaded matrices as (tag, words, shift, sat),
+    the op and operand error flags and the beats still waiting on the stream.
+    """
+    starts = [tag for tag in (decode_op(op) for op in ops) if tag is not None]
+    op_error = len(starts) != len(ops)
+    operand_error = False
+    setting = (0, False)
+    matrices = []
+    words = []
+    matrix_setting = setting
+    for index, (tag, data) in enumerate(beats):
+        if len(matrices) == len(starts):
+            return matrices, op_error, operand_error, list(beats[index:])
+        if tag == CONFIG_TAG:
+            setting = config_setting(data)
+        elif tag == starts[len(matrices)]:
+            if not words:
+                matrix_setting = setting
+            words.append(data)
+            if len(words) == MATRIX_BEATS:
+                matrices.append((tag, words, matrix_setting[0], matrix_setting[1]))
+                words = []
+        else:
+            operand_error = True
+    return matrices, op_error, operand_error, []

@@ -5,9 +5,10 @@ import random
 import pytest
 
 from model.qrd_model import (
-    COLS, ONE_Q15, ROWS, RSQRT_TABLE, lane_update, pack_element, pack_params, pack_word,
-    rotation_detail, rotation_params, saturate16, scale_input, scale_word, triangularize,
-    triangularize_detail, unpack_element, unpack_params, unpack_word)
+    COLS, ONE_Q15, ROWS, RSQRT_TABLE, decode_op, front_end, lane_update, pack_element,
+    pack_params, pack_word, rotation_detail, rotation_params, saturate16, scale_input,
+    scale_word, triangularize, triangularize_detail, unpack_element, unpack_params,
+    unpack_word)
 
 C_LIMIT = 1.0
 S_LIMIT = 0.85
@@ -280,3 +281,99 @@ def test_out_of_range_inputs_are_refused():
         rotation_params((0, 32768), (0, 0), True)
     with pytest.raises(ValueError):
         lane_update(ONE_Q15 + 1, (0, 0), (0, 0), (0, 0), True)
+
+
+def op(opcode, tag, reserved=0):
+    return (opcode << 12) | (reserved << 4) | tag
+
+
+def matrix_beats(tag, words):
+    return [(tag, word) for word in words]
+
+
+RESERVED_PATTERNS = [1 << bit for bit in range(8)] + [0xFF]
+
+
+def test_start_and_dropped_ops():
+    for tag in range(15):
+        assert decode_op(op(1, tag)) == tag
+    assert decode_op(op(1, 15)) is None
+    for opcode in range(16):
+        if opcode != 1:
+            assert decode_op(op(opcode, 4)) is None
+
+
+def test_reserved_bits_drop_every_op():
+    for reserved in RESERVED_PATTERNS:
+        for opcode in (0x1, 0x0, 0x2, 0xF):
+            for tag in (0, 3, 14, 15):
+                assert decode_op(op(opcode, tag, reserved)) is None
+
+
+def test_decode_matches_stored_opcode():
+    # the queue stores opcode bit 0 as op_code[12] and not the OR of bits 11:4
+    for code in range(1 << 16):
+        stored = ((code >> 13) << 1) | ((code >> 12) & 1 & int(not code & 0x0FF0))
+        start = stored == 1 and (code & 0xF) != 15
+        assert (decode_op(code) is not None) == start
+
+
+def test_dropped_op_without_beats():
+    rnd = random.Random(12)
+    words = random_words(rnd)
+    for reserved in RESERVED_PATTERNS:
+        matrices, op_error, operand_error, waiting = front_end(
+            [op(1, 3, reserved), op(1, 3)], matrix_beats(3, words))
+        assert matrices == [(3, words, 0, False)]
+        assert op_error and not operand_error and waiting == []
+
+
+def test_dropped_op_beats_load_next_start_of_same_tag():
+    rnd = random.Random(14)
+    dropped = random_words(rnd)
+    first = random_words(rnd)
+    beats = matrix_beats(3, dropped) + matrix_beats(3, first)
+    matrices, op_error, operand_error, waiting = front_end([op(1, 3, 0x01), op(1, 3)], beats)
+    assert matrices == [(3, dropped, 0, False)]
+    assert op_error and not operand_error
+    assert waiting == matrix_beats(3, first)
+
+    second = random_words(rnd)
+    beats += matrix_beats(3, second)
+    matrices, _, operand_error, waiting = front_end([op(1, 3, 0x80), op(1, 3), op(1, 3)], beats)
+    assert matrices == [(3, dropped, 0, False), (3, first, 0, False)]
+    assert not operand_error and waiting == matrix_beats(3, second)
+
+    matrices, _, operand_error, waiting = front_end([op(1, 3, 0xFF), op(1, 3), op(1, 5)], beats)
+    assert matrices == [(3, dropped, 0, False)]
+    assert operand_error and waiting == []
+
+
+def test_dropped_op_beats_discarded_under_another_tag():
+    rnd = random.Random(16)
+    dropped = random_words(rnd)
+    words = random_words(rnd)
+    beats = matrix_beats(3, dropped) + matrix_beats(5, words)
+    for reserved in RESERVED_PATTERNS:
+        matrices, op_error, operand_error, waiting = front_end(
+            [op(1, 3, reserved), op(1, 5)], beats)
+        assert matrices == [(5, words, 0, False)]
+        assert op_error and operand_error and waiting == []
+
+
+def test_beats_wait_while_no_slot_loads():
+    rnd = random.Random(18)
+    beats = matrix_beats(3, random_words(rnd))
+    matrices, op_error, operand_error, waiting = front_end([op(1, 3, 0x10)], beats)
+    assert matrices == [] and op_error and not operand_error and waiting == beats
+
+
+def test_setting_follows_the_first_accepted_beat():
+    rnd = random.Random(20)
+    dropped = random_words(rnd)
+    words = random_words(rnd)
+    beats = [(15, 0x13)] + matrix_beats(3, dropped) + [(15, 0x02)] + matrix_beats(5, words)
+    matrices, _, operand_error, _ = front_end([op(1, 3, 0x04), op(1, 5)], beats)
+    assert matrices == [(5, words, 2, False)] and operand_error
+    matrices, _, _, _ = front_end([op(1, 3, 0x04), op(1, 3)], beats[:65])
+    assert matrices == [(3, dropped, 3, True)]

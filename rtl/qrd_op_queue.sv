@@ -5,10 +5,7 @@ module qrd_op_queue
   input  logic                  reset_n,
 
   input  logic                  op_valid,
-  // bits 11:4 are reserved and ignored
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]           op_code,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  bist_hold,
   output logic                  op_ready,
 
@@ -31,6 +28,8 @@ module qrd_op_queue
   logic                           space;
 
   logic                           push;
+  logic                           reserved_set;
+  logic [3:0]                     stored_opcode;
   logic                           pop;
   logic                           head_valid;
   logic [7:0]                     head_entry;
@@ -80,12 +79,17 @@ module qrd_op_queue
   assign alloc_tag = head_tag;
   assign pop = (head_valid & ~bist_hold & head_drop) | alloc_valid;
 
+  // an op with a reserved bit set is stored with opcode bit 0 cleared, so that
+  // a START becomes 0x0 and the head drops it like any unknown opcode
+  assign reserved_set = |op_code[11:4];
+  assign stored_opcode = {op_code[15:13], op_code[12] & ~reserved_set};
+
   // queue storage
   assign count_next = count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_ptr] <= {op_code[15:12], op_code[3:0]};
+      entry[write_ptr] <= {stored_opcode, op_code[3:0]};
     end
   end
 

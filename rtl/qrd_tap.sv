@@ -29,7 +29,7 @@ module qrd_tap (
   localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam logic [31:0] IDCODE = 32'h1000_D001;
+  localparam logic [31:0] IDCODE = 32'h2000_D001;
   localparam logic [1:0] BIST_DONE = 2'b10;
 
   logic [3:0]  state;
