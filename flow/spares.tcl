@@ -158,7 +158,11 @@ if {$worst > $reach - $slack} {
   error "a row point lies $worst um from the nearest island, more than [expr {$reach - $slack}] um"
 }
 
-# each island's cells, rows filled left to right over a few abutting rows
+# each island's cells, rows filled left to right over a few abutting rows,
+# named as the spare checks expect
+set names_file [open $::env(FLOW_DIR)/spare_names.txt]
+set names [read $names_file]
+close $names_file
 set kinds {}
 foreach item $::env(SPARE_CELLS) {
   lassign [split $item :] kind master_name
@@ -219,14 +223,14 @@ set island 0
 set count 0
 foreach site $sites {
   lassign $site x y
-  set tag [format "%02d" $island]
+  set tag [format [dict get $names island] $island]
 
-  set tie [odb::dbInst_create $block $tie_master "spare_${tag}_tie"]
-  set tie_net [odb::dbNet_create $block "spare_${tag}_tie_lo"]
+  set tie [odb::dbInst_create $block $tie_master [format [dict get $names cell] $tag [dict get $names tie_kind]]]
+  set tie_net [odb::dbNet_create $block [format [dict get $names tie_net] $tag]]
   [$tie findITerm $tie_pin] connect $tie_net
   set placed [list $tie]
   dict for {kind master} $kinds {
-    set inst [odb::dbInst_create $block $master "spare_${tag}_$kind"]
+    set inst [odb::dbInst_create $block $master [format [dict get $names cell] $tag $kind]]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
       switch [[$iterm getMTerm] getName] {
@@ -278,7 +282,7 @@ foreach site $sites {
     set left [expr {$left + $width}]
 
     # the tree builder stops on a flop that may not be touched
-    if {![string match *_sdff [$inst getName]]} {
+    if {![[$inst getMaster] isSequential]} {
       $inst setDoNotTouch 1
     }
     incr count

@@ -1,36 +1,15 @@
 import os
 import re
 import sys
-import traceback
 
 import odb
+
+from check_report import check, finish, note
 
 MAX_SLVT_SHARE = 0.25
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
-
-failures = []
-passes = []
-
-
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    (passes if condition else failures).append(message)
-
-
-def finish():
-    print(f"{len(passes)} passed, {len(failures)} failed")
-    sys.exit(1 if failures else 0)
-
-
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    check(False, f"check ran to its end ({kind.__name__}: {value})")
-    finish()
-
-
-sys.excepthook = crashed
 
 
 database_path = sys.argv[1] if len(sys.argv) > 1 else ""
@@ -72,7 +51,7 @@ for inst in cells:
     area[flavour] = area.get(flavour, 0.0) + area_um2(inst.getMaster())
 cell_area = sum(area.values())
 for flavour in sorted(count):
-    print(f"note  {flavour:5s} {count[flavour]:7d} cells {area[flavour]:10.1f} um2")
+    note(f"{flavour:5s} {count[flavour]:7d} cells {area[flavour]:10.1f} um2")
 unknown = [inst.getMaster().getName() for inst in cells if not VT_SUFFIX.search(inst.getMaster().getName())]
 check(not unknown, f"threshold voltage known for every standard cell ({len(unknown)} not"
       f"{', e.g. ' + unknown[0] if unknown else ''})")

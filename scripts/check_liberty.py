@@ -2,7 +2,8 @@
 import os
 import re
 import sys
-import traceback
+
+from check_report import check, finish, note
 
 MODES = ("func", "shift", "capture")
 CORNERS = ("ss", "ff")
@@ -12,33 +13,9 @@ CONSTRAINT_TYPES = re.compile(r"^(setup|hold|recovery|removal)_(rising|falling)$
 # held by case analysis. An entry with a condition applies only in the modes
 # whose constraints hold that port at that value
 NO_ARCS = [
-    ("op_code[11:4]", None,
-     'reserved field that the op queue never reads ("QRD slot interface", section "Decoded ops")'),
     ("tap_tck", ("test_mode", "1"),
      "the test clock mux feeds the TAP from clk while test_mode is 1"),
 ]
-
-failures = []
-passes = []
-
-
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    (passes if condition else failures).append(message)
-
-
-def finish():
-    print(f"{len(passes)} passed, {len(failures)} failed")
-    sys.exit(1 if failures else 0)
-
-
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    check(False, f"check ran to its end ({kind.__name__}: {value})")
-    finish()
-
-
-sys.excepthook = crashed
 
 
 class Group:
@@ -251,7 +228,7 @@ for path in lib_paths:
     check(not unknown, f"{label}: every port given a reason is a pin"
           + (f" (not: {ranges(unknown)})" if unknown else ""))
     for reason in sorted(set(reasons.values())):
-        print(f"note  {label}: {ranges([name for name in reasons if reasons[name] == reason])}: {reason}")
+        note(f"{label}: {ranges([name for name in reasons if reasons[name] == reason])}: {reason}")
 
     bare = [name for name in pins if name not in arcs and name not in reasons]
     check(not bare, f"{label}: {len(arcs & set(pins))} of {len(pins)} pins with arcs, "

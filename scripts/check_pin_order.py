@@ -2,35 +2,14 @@ import csv
 import os
 import re
 import sys
-import traceback
+
+from check_report import check, finish
 
 TOLERANCE = 0.0005
 NEIGHBOUR_EDGE = {"notch_vertical": "left", "notch_horizontal": "bottom", "bottom": "top"}
 OPPOSITE = {"input": "output", "output": "input", "inout": "inout"}
 PLACE_PIN = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location "
                        r"\[list \[expr \{([^}]*)\}\] \[expr \{([^}]*)\}\]\] -pin_size \{(\S+) (\S+)\}$")
-
-failures = []
-passes = []
-
-
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    (passes if condition else failures).append(message)
-
-
-def finish():
-    print(f"{len(passes)} passed, {len(failures)} failed")
-    sys.exit(1 if failures else 0)
-
-
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    check(False, f"check ran to its end ({kind.__name__}: {value})")
-    finish()
-
-
-sys.excepthook = crashed
 
 
 def table_of(port):

@@ -2,9 +2,10 @@ import csv
 import os
 import re
 import sys
-import traceback
 
 import openroad
+
+from check_report import check, finish, note
 
 CHAINS = 12
 MAX_SPREAD = 8
@@ -17,32 +18,6 @@ LATCH = re.compile(r"^D[HL]Lx\d")
 BUFFER = re.compile(r"^(BUF|HB\d)x")
 INVERTER = re.compile(r"^(INV|CKINVDC)x")
 CLOCK_GATE = re.compile(r"^ICGx")
-
-failures = []
-passes = []
-
-
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    (passes if condition else failures).append(message)
-
-
-def note(message):
-    print("note  " + message)
-
-
-def finish():
-    print(f"{len(passes)} passed, {len(failures)} failed")
-    sys.exit(1 if failures else 0)
-
-
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    check(False, f"check ran to its end ({kind.__name__}: {value})")
-    finish()
-
-
-sys.excepthook = crashed
 
 
 def plain(name):

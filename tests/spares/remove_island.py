@@ -1,11 +1,14 @@
-import re
+import os
 import sys
 
 import numpy
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "scripts"))
+
+import spare_naming  # noqa: E402
+
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
-SPARE_NAME = re.compile(r"^spare_(\d+)_\w+$")
 
 source, target = sys.argv[1:3]
 database = odb.read_db(odb.dbDatabase.create(), source)
@@ -21,9 +24,9 @@ def centre(inst):
 islands = {}
 functional = []
 for inst in block.getInsts():
-    match = SPARE_NAME.match(inst.getName())
-    if match:
-        islands.setdefault(match.group(1), []).append(inst)
+    spare = spare_naming.parse(inst.getName())
+    if spare:
+        islands.setdefault(spare[0], []).append(inst)
     elif not inst.getMaster().isBlock() and inst.getMaster().getType() not in PHYSICAL_TYPES:
         functional.append(centre(inst))
 if len(islands) < 2:
@@ -49,5 +52,5 @@ for inst in islands[name]:
 for inst in islands[name]:
     odb.dbInst_destroy(inst)
 odb.write_db(database, target)
-print(f"island {name} at ({places[chosen][0]:.1f}, {places[chosen][1]:.1f}) removed, {len(islands[name])} cells; "
-      f"a cell is then {loss[chosen]:.1f} um from the next island; written to {target}")
+print(f"island {spare_naming.island_tag(name)} at ({places[chosen][0]:.1f}, {places[chosen][1]:.1f}) removed, "
+      f"{len(islands[name])} cells; a cell is then {loss[chosen]:.1f} um from the next island; written to {target}")
