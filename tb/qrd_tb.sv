@@ -17,7 +17,7 @@ module qrd_tb;
   localparam logic [63:0] WORD_TRAILER = 64'h5152_4443_454E_4421;
   localparam logic [47:0] ROT_TRAILER = 48'h5152_4445_4E44;
   localparam logic [7:0] CONFIG_TRAILER = 8'hA5;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1000_D001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2000_D001;
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_CTRL = 4'h8;
   localparam logic [3:0] IR_STATUS = 4'h9;
@@ -169,6 +169,7 @@ module qrd_tb;
   int          matrices_loaded;
   int          loading_beats;
   longint      op_transfers;
+  longint      op_transfer_cycle [$];
   longint      opnd_transfers;
   longint      rrow_transfers;
   longint      rot_transfers;
@@ -377,11 +378,16 @@ module qrd_tb;
   endfunction
 
   function automatic logic [15:0] start_op(int tag);
-    logic [15:0] code;
-    code = 16'(rnd());
-    code[15:12] = 4'h1;
-    code[3:0] = 4'(tag);
-    return code;
+    return {4'h1, 8'h00, 4'(tag)};
+  endfunction
+
+  function automatic logic [15:0] reserved_op(logic [3:0] opcode, logic [7:0] reserved, int tag);
+    return {opcode, reserved, 4'(tag)};
+  endfunction
+
+  // a START that takes a slot; every other op is dropped at the queue head
+  function automatic bit takes_slot(logic [15:0] code);
+    return code[15:12] == 4'h1 && code[11:4] == 8'h00 && code[3:0] != 4'hF;
   endfunction
 
   function automatic int take_tag();
@@ -410,6 +416,32 @@ module qrd_tb;
     return {3'b000, case_config[index][4], 2'b00, case_config[index][1:0]};
   endfunction
 
+  // scoreboard entry of a matrix whose results leave under tag
+  task automatic expect_matrix(int case_index, int tag);
+    int id;
+    id = matrix_case.size();
+    matrix_case.push_back(case_index);
+    matrix_tag.push_back(tag);
+    matrix_r_done.push_back(-1);
+    matrix_rot_done.push_back(-1);
+    matrix_r_count.push_back(0);
+    matrix_r_rows.push_back(0);
+    matrix_rot_count.push_back(0);
+    if (tag_count[tag] == TAG_DEPTH)
+      fail("too many matrices of one tag since the last core reset");
+    tag_matrices[tag][tag_count[tag]] = id;
+    tag_count[tag]++;
+    matrices_queued++;
+  endtask
+
+  // the 64 beats of a case under tag, after its setting when that differs
+  task automatic push_matrix_beats(int case_index, int tag, logic [1:0] kind);
+    if (case_setting(case_index) != stream_config)
+      push_config(case_setting(case_index), 0);
+    for (int b = 0; b < MATRIX_BEATS; b++)
+      push_beat(kind, tag, case_in[case_index * MATRIX_BEATS + b], 0);
+  endtask
+
   // Queue matrices in order.  A configuration beat needed by the next matrix goes
   // inside the current one when inside_config is set, otherwise between the two.
   task automatic queue_matrices(int cases[$], int op_gap_max, int beat_gap_max, bit inside_config,
@@ -417,23 +449,10 @@ module qrd_tb;
     int tags[$];
     int position;
     int tag;
-    int id;
     for (int m = 0; m < cases.size(); m++) begin
       tag = take_tag();
       tags.push_back(tag);
-      id = matrix_case.size();
-      matrix_case.push_back(cases[m]);
-      matrix_tag.push_back(tag);
-      matrix_r_done.push_back(-1);
-      matrix_rot_done.push_back(-1);
-      matrix_r_count.push_back(0);
-      matrix_r_rows.push_back(0);
-      matrix_rot_count.push_back(0);
-      if (tag_count[tag] == TAG_DEPTH)
-        fail("too many matrices of one tag since the last core reset");
-      tag_matrices[tag][tag_count[tag]] = id;
-      tag_count[tag]++;
-      matrices_queued++;
+      expect_matrix(cases[m], tag);
       push_op(start_op(tag), op_gap_max > 0 ? rnd_range(0, op_gap_max) : 0);
     end
     for (int m = 0; m < cases.size(); m++) begin
@@ -612,11 +631,12 @@ module qrd_tb;
     if (core_resets > 0 && op_valid && op_ready) begin
       if (op_fifo.size() == 0 || op_code !== op_fifo[0])
         fail("bench op queue out of step");
-      if (op_code[15:12] == 4'h1 && op_code[3:0] != 4'hF)
+      if (takes_slot(op_code))
         starts_accepted++;
       void'(op_fifo.pop_front());
       void'(op_gap_fifo.pop_front());
       op_transfers++;
+      op_transfer_cycle.push_back(cycle);
     end
 
     if (core_resets > 0 && opnd_valid && opnd_ready) begin
@@ -1372,6 +1392,163 @@ module qrd_tb;
     queue_group(GROUP_GENERAL, 9, 2, 0, 0, 1'b0);
     wait_all_done(8000, "traffic after core reset");
     check_quiet(300);
+
+    // the sign-off run list is full, so the reserved-bit cases run here too
+    reserved_op_cases();
+  endtask
+
+  // the last count op transfers came at consecutive edges
+  task automatic check_back_to_back(int count, string what);
+    int last;
+    last = op_transfer_cycle.size() - 1;
+    if (last + 1 < count)
+      fail($sformatf("%s: only %0d op transfers", what, last + 1));
+    for (int i = 0; i < count - 1; i++)
+      if (op_transfer_cycle[last - i] != op_transfer_cycle[last - i - 1] + 1)
+        fail($sformatf("%s: ops not accepted back to back (cycles %0d and %0d)", what,
+                       op_transfer_cycle[last - i - 1], op_transfer_cycle[last - i]));
+  endtask
+
+  // a core reset, which the flags must read as cleared
+  task automatic clear_errors(string what);
+    core_reset_pulse(4);
+    wait_cycles(20);
+    tap_expect_status(BIST_IDLE, 1'b0, 1'b0, what);
+  endtask
+
+  // Every op with a reserved bit set is dropped, between valid STARTs offered
+  // in the cycles before and after it.  Each one follows a core reset, so the
+  // flag it sets is its own.
+  task automatic reserved_bit_ops();
+    logic [3:0] unknown [15] = '{4'h0, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA,
+                                 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
+    string kinds [3] = '{"START", "unknown opcode", "START with tag 15"};
+    logic [7:0] reserved;
+    logic [15:0] code;
+    int case_index;
+    case_index = 0;
+    for (int pattern = 0; pattern < 9; pattern++) begin
+      reserved = pattern < 8 ? 8'(1 << pattern) : 8'hFF;
+      for (int kind = 0; kind < 3; kind++) begin
+        clear_errors($sformatf("core reset before reserved bits %h as %s", reserved, kinds[kind]));
+        queue_group(GROUP_GENERAL, case_index++, 1, 0, 0, 1'b0);
+
+        // the dropped op names the tag of the START behind it
+        case (kind)
+          0: code = reserved_op(4'h1, reserved, next_tag);
+          1: code = reserved_op(unknown[pattern * 4 % 15], reserved, next_tag);
+          default: code = reserved_op(4'h1, reserved, 15);
+        endcase
+        push_op(code, 0);
+        queue_group(GROUP_GENERAL, case_index++, 1, 0, 0, 1'b0);
+        wait_all_done(8000, $sformatf("STARTs around op %h", code));
+        check_back_to_back(3, $sformatf("STARTs around op %h", code));
+        tap_expect_status(BIST_IDLE, 1'b1, 1'b0, $sformatf("op %h (%s)", code, kinds[kind]));
+      end
+    end
+  endtask
+
+  // Dropped ops behind queued STARTs while every slot is busy: one enters the
+  // last free entry and one is offered at the full queue.  With both outputs
+  // stalled no matrix retires, so SLOTS STARTs and four ops are accepted.
+  task automatic reserved_ops_full_queue();
+    longint transfers;
+    longint start;
+    logic [15:0] entering;
+    logic [15:0] waiting;
+    clear_errors("core reset before the full queue");
+    rrow_hold_low = 1'b1;
+    rot_hold_low = 1'b1;
+    transfers = op_transfers;
+    queue_group(GROUP_GENERAL, 3, qrd_pkg::SLOTS + 3, 0, 0, 1'b0);
+    entering = reserved_op(4'h1, 8'h10, next_tag);
+    waiting = reserved_op(4'h1, 8'h81, 15);
+    push_op(entering, 0);
+    push_op(waiting, 0);
+    queue_group(GROUP_GENERAL, qrd_pkg::SLOTS + 6, 2, 0, 0, 1'b0);
+    start = cycle;
+    while (matrices_loaded < qrd_pkg::SLOTS) begin
+      wait_cycles(1);
+      if (cycle - start > qrd_pkg::SLOTS * (MATRIX_BEATS * 4 + 40) + 500)
+        fail($sformatf("full queue: %0d matrices loaded, %0d slots", matrices_loaded,
+                       qrd_pkg::SLOTS));
+    end
+    wait_cycles(300);
+    if (op_transfers - transfers != qrd_pkg::SLOTS + 4 || op_ready)
+      fail($sformatf("full queue: %0d ops accepted with %0d slots busy, op_ready %b",
+                     op_transfers - transfers, qrd_pkg::SLOTS, op_ready));
+    if (op_fifo.size() == 0 || op_fifo[0] !== waiting)
+      fail("full queue: the second dropped op is not the one waiting");
+    rrow_hold_low = 1'b0;
+    rot_hold_low = 1'b0;
+    wait_all_done(20000, "STARTs behind dropped ops at a full queue");
+    tap_expect_status(BIST_IDLE, 1'b1, 1'b0, "dropped ops at a full queue");
+  endtask
+
+  // A dropped START's 64 beats streamed ahead of the next START's.  On the
+  // same tag that START's slot loads them, and its own beats wait, since no
+  // later START takes them.  On another tag they are discarded as operand
+  // errors.  A core reset then clears the flags and the waiting beats.
+  task automatic dropped_op_beats();
+    int tag;
+    int other;
+    int dropped_case;
+    int start_case;
+    int left;
+    longint transfers;
+    longint start;
+    dropped_case = group_first[GROUP_GENERAL] + 14;
+    start_case = group_first[GROUP_GENERAL] + 15;
+
+    clear_errors("core reset before the dropped op's beats on the same tag");
+    tag = take_tag();
+    push_op(reserved_op(4'h1, 8'h24, tag), 0);
+    push_matrix_beats(dropped_case, tag, BEAT_MATRIX);
+    push_op(start_op(tag), rnd_range(20, 100));
+    expect_matrix(dropped_case, tag);
+    push_matrix_beats(start_case, tag, BEAT_MATRIX);
+    start = cycle;
+    while (outstanding() > 0) begin
+      wait_cycles(1);
+      if (cycle - start > 8000)
+        fail("START after a dropped op on the same tag did not complete");
+    end
+    left = beat_fifo.size();
+    transfers = opnd_transfers;
+    wait_cycles(300);
+    if (left < MATRIX_BEATS || opnd_transfers != transfers)
+      fail($sformatf("the START's own beats were taken with no slot loading (%0d left, %0d taken)",
+                     left, opnd_transfers - transfers));
+    tap_expect_status(BIST_IDLE, 1'b1, 1'b0, "dropped op's beats on the same tag");
+
+    clear_errors("core reset after the dropped op's beats on the same tag");
+    tag = take_tag();
+    other = take_tag();
+    push_op(reserved_op(4'h1, 8'h42, tag), 0);
+    push_matrix_beats(dropped_case, tag, BEAT_WRONG);
+    push_op(start_op(other), rnd_range(20, 100));
+    expect_matrix(start_case, other);
+    push_matrix_beats(start_case, other, BEAT_MATRIX);
+    wait_all_done(8000, "START after a dropped op on another tag");
+    tap_expect_status(BIST_IDLE, 1'b1, 1'b1, "dropped op's beats on another tag");
+  endtask
+
+  task automatic reserved_op_cases();
+    tap_read_idcode();
+    reserved_bit_ops();
+    reserved_ops_full_queue();
+    dropped_op_beats();
+
+    // recovery
+    clear_errors("core reset after the dropped ops");
+    queue_group(GROUP_GENERAL, 20, 2, 0, 0, 1'b0);
+    wait_all_done(8000, "traffic after the last core reset");
+    check_quiet(300);
+  endtask
+
+  task automatic run_reserved_ops();
+    initial_reset();
+    reserved_op_cases();
   endtask
 
   // captures during BIST with traffic: ops stop once waiting is seen, the ports are
@@ -2476,6 +2653,7 @@ module qrd_tb;
       "corners":      run_corners();
       "config":       run_config();
       "errors":       run_errors();
+      "reserved_ops": run_reserved_ops();
       "tap":          run_tap();
       "reset_core":   run_reset_core();
       "reset_tap":    run_reset_tap();
