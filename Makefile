@@ -5,6 +5,8 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 THREADS ?= 8
+ECO := build/eco
+FINAL := $(ECO)/7_final
 CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
 PYTHON ?= python3
@@ -120,7 +122,7 @@ $(eval $(call stage,macros,$(BUILD)/2_1_floorplan.odb,,2_2_macros,$(MACRO_SETTIN
 $(eval $(call stage,tapcell,$(BUILD)/2_2_macros.odb,,2_3_tapcell,$(TAPCELL_SETTINGS)))
 $(eval $(call stage,pins,$(BUILD)/2_3_tapcell.odb,,2_4_pins,$(PIN_SETTINGS)))
 $(eval $(call stage,pdn,$(BUILD)/2_4_pins.odb,,2_5_pdn,$(PDN_SETTINGS)))
-$(eval $(call stage,gplace,$(BUILD)/2_5_pdn.odb,$(SDC_FILES_FLOW) flow/spares.tcl flow/scan_stitch.tcl,3_1_gplace,$(GPLACE_SETTINGS)))
+$(eval $(call stage,gplace,$(BUILD)/2_5_pdn.odb,$(SDC_FILES_FLOW) flow/spares.tcl flow/spare_names.txt flow/scan_stitch.tcl,3_1_gplace,$(GPLACE_SETTINGS)))
 $(eval $(call stage,place,$(BUILD)/3_1_gplace.odb,$(SDC_FILES_FLOW),3_2_place,$(PLACE_SETTINGS)))
 
 CTS_SETTINGS := $(PLACE_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
@@ -249,28 +251,34 @@ $(STAMPS)/workload_activity: $(BUILD)/1_synth.v FORCE
 $(WORKLOAD_ACTIVITY): $(STAMPS)/workload_activity
 	$(PIN) $(PYTHON) tests/power/activity_sim.py workload $(BUILD)/1_synth.v $@
 
-$(STAMPS)/shift_activity: $(BUILD)/6_final.v FORCE
+$(STAMPS)/shift_activity: $(FINAL).v FORCE
 	@flow/stamp.sh $@ $< $(ACTIVITY_INPUTS) tests/scan/qrd_scan_tb.sv
 
 $(SHIFT_ACTIVITY): $(STAMPS)/shift_activity
-	$(PIN) $(PYTHON) tests/power/activity_sim.py shift $(BUILD)/6_final.v $@
+	$(PIN) $(PYTHON) tests/power/activity_sim.py shift $(FINAL).v $@
 
 activity: $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY)
 .PHONY: activity
 
-# static drop at placement, fed at the sign-off configuration's points
+# static drop, fed at the sign-off configuration's points, at placement in
+# CI's flow and on the patched final database at sign-off
 IR_SETTINGS := SUPPLY_VOLTAGE BUMP_PITCH BUMP_ORIGIN BUMP_SIZE M8_RESISTANCE M9_RESISTANCE MACRO_POWER_MW \
 	ACTIVITY_SCOPE ACTIVITY_MIN_ANNOTATED
 export $(IR_SETTINGS)
-$(STAMPS)/ir: $(BUILD)/3_2_place.odb $(WORKLOAD_ACTIVITY) FORCE
-	@flow/stamp.sh $@ $(BUILD)/3_2_place.odb flow/ir.tcl flow/ir_setup.tcl flow/common.tcl flow/activity.tcl $(call mode_sdc,func) \
+define ir_stage
+$(STAMPS)/ir_$(2): $(1)/$(2).odb $(WORKLOAD_ACTIVITY) FORCE
+	@flow/stamp.sh $$@ $(1)/$(2).odb flow/ir.tcl flow/ir_setup.tcl flow/common.tcl flow/activity.tcl $(call mode_sdc,func) \
 	signoff/qrd.toml $(WORKLOAD_ACTIVITY) "$(OPENROAD_VERSION)" "$(LIBS_TT)" $(call settings,$(IR_SETTINGS))
 
-$(REPORTS)/ir_3_2_place.txt: $(STAMPS)/ir $(MACRO_POWER_VIEWS) $(LIBS_TT)
-	STAGE_ODB=3_2_place REPORT_DIR=$(REPORTS) SIGNOFF_CONFIG=signoff/qrd.toml \
-	$(PIN) openroad -exit -no_init -threads $(THREADS) -log $(LOGS)/ir_3_2_place.log flow/ir.tcl
-	sed -n '/IR report/,/^####*$$/p' $(LOGS)/ir_3_2_place.log >> $@
-	grep -E "^activity|Net|Worstcase IR|Percentage" $@
+$(REPORTS)/ir_$(2).txt: $(STAMPS)/ir_$(2) $(MACRO_POWER_VIEWS) $(LIBS_TT)
+	@mkdir -p $(REPORTS) $(LOGS)
+	BUILD_DIR=$(1) STAGE_ODB=$(2) REPORT_DIR=$(REPORTS) SIGNOFF_CONFIG=signoff/qrd.toml \
+	$(PIN) openroad -exit -no_init -threads $(THREADS) -log $(LOGS)/ir_$(2).log flow/ir.tcl
+	sed -n '/IR report/,/^####*$$$$/p' $(LOGS)/ir_$(2).log >> $$@
+	grep -E "^activity|Net|Worstcase IR|Percentage" $$@
+endef
+$(eval $(call ir_stage,$(BUILD),3_2_place))
+$(eval $(call ir_stage,$(ECO),7_final))
 
 # layout picture: cells coloured by unit, macros, pins and the outline
 $(REPORTS)/3_2_place.png: $(BUILD)/3_2_place.odb flow/layout_dump.py flow/layout_image.py
@@ -281,6 +289,13 @@ $(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/layout_dump.py flow/layout_ima
 	$(PIN) openroad -python -exit flow/layout_dump.py $< $(BUILD)/6_final.shapes > $(LOGS)/layout_dump_final.log
 	LAYOUT_DUMP=$(BUILD)/6_final.shapes LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
 
+# the patched release with its patched nets drawn
+$(REPORTS)/7_final.png: $(FINAL).odb $(ECO)/patched_nets.txt flow/layout_dump.py flow/layout_image.py
+	@mkdir -p $(REPORTS) $(LOGS)
+	LAYOUT_NETS=$(ECO)/patched_nets.txt $(PIN) openroad -python -exit flow/layout_dump.py $< $(FINAL).shapes \
+	  > $(LOGS)/layout_dump_7_final.log
+	LAYOUT_DUMP=$(FINAL).shapes LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
+
 # the IR stage waits for the workload's simulated activity, about 20 minutes,
 # so it runs with sign-off and stays out of the reports that CI builds
 reports: $(foreach mode,$(MODES),$(REPORTS)/timing_$(mode).txt) $(REPORTS)/3_2_place.png
@@ -289,7 +304,7 @@ ir: $(REPORTS)/ir_3_2_place.txt
 
 # split of the static drop by layer group at each rail's worst pin, on the
 # final database unless told otherwise
-IR_SPLIT_ODB ?= $(BUILD)/6_final.odb
+IR_SPLIT_ODB ?= $(FINAL).odb
 ir-split: $(IR_SPLIT_ODB) $(WORKLOAD_ACTIVITY) $(MACRO_POWER_VIEWS) $(LIBS_TT)
 	@mkdir -p $(LOGS) $(REPORTS)
 	IR_SPLIT_ODB=$(IR_SPLIT_ODB) REPORT_DIR=$(REPORTS) \
@@ -301,8 +316,9 @@ clean:
 
 # floorplan targets on the placed database
 FLOORPLAN_ODB ?= $(BUILD)/3_2_place.odb
-check-floorplan: $(FLOORPLAN_ODB) $(BUILD)/2_1_floorplan.odb
-	$(PIN) openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_ODB) $(BUILD)/2_1_floorplan.odb
+FLOORPLAN_START ?= $(BUILD)/2_1_floorplan.odb
+check-floorplan: $(FLOORPLAN_ODB) $(FLOORPLAN_START)
+	$(PIN) openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_ODB) $(FLOORPLAN_START)
 
 # own checks of the scan chains, the cells and the scan-shift power, on the
 # placed database in CI and on the final one at sign-off
@@ -313,24 +329,33 @@ check-scan: $(CHECK_ODB)
 check-cells: $(CHECK_ODB)
 	$(PIN) openroad -python -exit scripts/check_cells.py $(CHECK_ODB)
 
+# from release 1.2 on, the spare check takes the patch's list of the spares
+# that it used
+SPARES_USED ?=
 check-spares: $(CHECK_ODB)
-	$(PIN) openroad -python -exit scripts/check_spares.py $(CHECK_ODB)
+	$(PIN) openroad -python -exit scripts/check_spares.py $(CHECK_ODB) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # the spare check must fail on a copy of the database without the island
 # whose loss leaves a cell farthest from the rest
 check-spares-removed: $(CHECK_ODB)
 	$(PIN) openroad -python -exit tests/spares/remove_island.py $(CHECK_ODB) $(BUILD)/spares_removed.odb
-	! $(PIN) openroad -python -exit scripts/check_spares.py $(BUILD)/spares_removed.odb
+	! $(PIN) openroad -python -exit scripts/check_spares.py $(BUILD)/spares_removed.odb $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# and on a copy of the patch's list without its first cell
+check-spares-unlisted: $(CHECK_ODB) $(SPARES_USED)
+	@test -n "$(SPARES_USED)" || { echo "FAIL  no list of used spares given (SPARES_USED)"; exit 1; }
+	awk 'NR != 2' $(SPARES_USED) > $(BUILD)/spares_used_short.tsv
+	! $(PIN) openroad -python -exit scripts/check_spares.py $(CHECK_ODB) --used $(BUILD)/spares_used_short.tsv
 
 check-scan-power: $(CHECK_ODB) $(MACRO_POWER_VIEWS) $(LIBS_TT) $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY)
 	ODB=$(CHECK_ODB) $(PIN) openroad -exit -no_init -threads 1 scripts/check_scan_power.tcl > $(LOGS)/check_scan_power.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|note|[0-9]+ passed)' $(LOGS)/check_scan_power.log; exit $$status
 
-.PHONY: check-scan check-cells check-spares check-spares-removed check-scan-power
+.PHONY: check-scan check-cells check-spares check-spares-removed check-spares-unlisted check-scan-power
 
 # netlist simulations: scan shift through every chain, four-state reset, BIST
 # with injected faults
-SIM_NETLIST ?= $(BUILD)/6_final.v
+SIM_NETLIST ?= $(FINAL).v
 sim-scan: $(SIM_NETLIST)
 	$(PIN) tests/scan/scan_sim.py $(SIM_NETLIST)
 
@@ -346,18 +371,20 @@ sim-bist: $(SIM_NETLIST)
 # and netlist, each logged under build/checks, then every check of signoff.
 # A failed own check does not stop the others or signoff, but fails the target.
 # The worst paths are printed for the record and take no part in the verdict
-OWN_CHECKS := check-floorplan check-scan check-cells check-spares check-spares-removed sim-scan sim-reset sim-bist \
-	check-views check-scan-power
+OWN_CHECKS := check-floorplan check-scan check-cells check-spares check-spares-removed check-spares-unlisted \
+	sim-scan sim-reset sim-bist check-views check-scan-power check-base-changed mask-list check-masks-moved \
+	compare-views check-views-moved
 own_checks = for check in $(1); do \
-	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/6_final.odb FLOORPLAN_ODB=$(BUILD)/6_final.odb \
+	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(FINAL).odb FLOORPLAN_ODB=$(FINAL).odb \
+	      FLOORPLAN_START=$(BASE_FLOW)/2_1_floorplan.odb SPARES_USED=$(ECO)/spares_used.tsv \
 	      > build/checks/$$check.log 2>&1; then echo "own check $$check: pass"; \
 	  else echo "own check $$check: FAIL (build/checks/$$check.log)"; fi; \
 	done
 
 # the activity and the IR stage are prerequisites, so that make -j builds
 # them beside the flow
-signoff: $(BUILD)/6_final.gds $(REPORTS)/6_final.png macro-views views $(REPORTS)/ir_3_2_place.txt \
-	  $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY)
+signoff: $(FINAL).gds $(REPORTS)/7_final.png macro-views views $(REPORTS)/ir_7_final.txt \
+	  $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY) patch-timing
 	@mkdir -p build/checks
 	@rm -f build/checks/*.log
 	@$(call own_checks,$(OWN_CHECKS)) | tee build/checks/summary.txt
@@ -391,7 +418,7 @@ include flow/views.mk
 # worst paths of the final database for the release record, on the final
 # layout's SPEF: setup at SS in the modes at speed, hold at FF in every mode,
 # each mode and corner in a session of its own
-WORST_ODB ?= $(BUILD)/6_final.odb
+WORST_ODB ?= $(FINAL).odb
 WORST_SPEF ?= $(VIEWS)/$(TOP).spef
 WORST_SETUP_MODES := func bist tap
 define worst_paths
@@ -422,3 +449,6 @@ release-pins: $(RELEASE_ODB)
 	RELEASE_NAME="the final database of release 1.0 (commit bb98fc9)" \
 	$(PIN) openroad -exit -no_init -threads 1 scripts/release_pins.tcl
 .PHONY: release-pins
+include flow/base.mk
+include eco/patch.mk
+include eco/views.mk

@@ -15,21 +15,21 @@ left edge.
 Views
 -----
 
-The layout comes from the flow's final stage, and ``make views`` writes
-every other view from the final database (``build/flow/6_final.odb``, or
-the database named by ``VIEWS_ODB``) into ``build/views``.  Each view is
+The layout of release 1.2 comes from the metal-only change on release
+1.1's final database (``make patch``), and ``make views`` writes every
+other view from the patched database (``build/eco/7_final.odb``, or the
+database named by ``VIEWS_ODB``) into ``build/views``.  Each view is
 written by an OpenROAD session of its own, and the rules are in
 ``flow/views.mk``.  ``make check-views`` then reads the constraints back
 beside the views alone and checks the pin orders against the abstract.
 It also fails a timing model with a signal port that has no arc, unless
-the port is a supply, is held by the mode's case analysis, is
-``op_code[11:4]`` or is ``tap_tck`` with ``test_mode`` held at 1
-(``scripts/check_liberty.py``).
+the port is a supply, is held by the mode's case analysis or is
+``tap_tck`` with ``test_mode`` held at 1 (``scripts/check_liberty.py``).
 
 ===============================  ==============================================  ===============================
 File                             Contents                                        Made by
 ===============================  ==============================================  ===============================
-``build/flow/6_final.gds``       layout, merged with the kit's cell layouts      ``make final``
+``build/eco/7_final.gds``        layout, merged with the kit's cell layouts      ``make patch``
 ``qrd.lef``                      abstract: pins, and a blockage over the L on    ``make views``,
                                  M1 to M9                                        ``flow/views.tcl`` (lef)
 ``qrd_MODE_CORNER.lib``          timing model of ``func``, ``shift`` or          ``make views``,
@@ -59,6 +59,8 @@ File                             Contents                                       
                                                                                  ``scripts/check_scan.py``
 ``qrd_spares.csv``               one row a spare cell: island, island centre     ``make views``,
                                  in um, cell name, kind and cell                 ``scripts/check_spares.py``
+``compare_release_1.1.txt``      the views above that must stay as in release    ``make compare-views``,
+                                 1.1, compared with that release's               ``scripts/compare_views.py``
 ===============================  ==============================================  ===============================
 
 The scan tables are described in "Production test", section "Scan chain
@@ -68,7 +70,8 @@ The spare table lists the 12 cells of every spare island (kinds ``inv``,
 ``buf``, ``nand2``, ``nor2``, ``xor2``, ``ao21``, ``oa21``, ``sdff``,
 ``buf_slvt``, ``hold1``, ``hold2`` and ``tie``).  It is the starting point of
 a metal-only change, and the islands are described in "Floorplan, clocks and
-power", section "Spare cells".
+power", section "Spare cells".  The table of release 1.2 still lists the
+cells that its change used, and ``build/eco/spares_used.tsv`` names them.
 
 Abstract and layout
 ~~~~~~~~~~~~~~~~~~~
@@ -101,7 +104,8 @@ delay as minimum and maximum clock tree path arcs, which the chip's clock
 tree must balance.  Inputs carry setup and hold against their clock, and
 outputs carry clock-to-output tables over load.  No model has arcs on
 ``test_mode`` and ``scan_en``, because every mode holds them by case
-analysis, or on ``op_code[11:4]``, which nothing reads.  In ``shift`` and
+analysis.  From release 1.2 on, ``op_code[11:4]`` carry arcs like the rest
+of ``op_code`` (section "Release 1.2").  In ``shift`` and
 ``capture`` the reset synchronizers are bypassed, so ``rst_n`` reaches the
 final gates of the ready and valid outputs directly and these outputs carry
 a combinational arc from ``rst_n``.
@@ -248,7 +252,8 @@ Property                   Value
 =========================  ===============================================
 instruction register       4 bits, captures ``0b0001``
 instruction after reset    IDCODE
-IDCODE                     ``0x1000_D001``
+IDCODE                     ``0x2000_D001`` in release 1.2, and
+                           ``0x1000_D001`` in releases 1.0 and 1.1
 TMS and TDI                sampled on the rising edge of ``tap_tck``
 TDO                        changes on the falling edge of ``tap_tck``,
                            driven low while no register shifts
@@ -261,7 +266,7 @@ cannot share a wire with another device's TDO.
 ============  ====  ======  ===============================================
 Instruction   Code  Length  Data register
 ============  ====  ======  ===============================================
-IDCODE        0x1   32      captures ``0x1000_D001``
+IDCODE        0x1   32      captures ``0x2000_D001`` (release 1.2)
 MBIST_CTRL    0x8   1       bit 0 is the BIST request, a level, written on
                             Update-DR
 MBIST_STATUS  0x9   32      captures the BIST status, and shifting in
@@ -294,7 +299,9 @@ Phase               test_mode  scan_en  Other pins
 shift               1          1        ``rst_n`` and ``tap_trst_n`` held high,
                                         ``tap_tck`` unused
 capture             1          0        ``rst_n`` and ``tap_trst_n`` as the pattern
-                                        sets them
+                                        sets them, ``op_code[11:4]`` held low,
+                                        other functional inputs held at the
+                                        pattern's levels
 functional, BIST    0          0
 ==================  =========  =======  ==============================================
 
@@ -345,11 +352,13 @@ of release 1.0.
 
 ``signoff/release-1.0-pins.def`` holds release 1.0's die, rows, macros and
 signal pins, written from its final database by ``scripts/release_pins.tcl``
-(``make release-pins RELEASE_ODB=...``).  The sign-off configuration's
-``[frozen]`` table compares every later final database with it, keeping
-``pins``, ``pin_order`` and ``outline`` (die and core).  Because the file
-holds no standard cells, the check's figures of added cells and rerouted
-nets count the whole design, and only its three items are judged.
+(``make release-pins RELEASE_ODB=...``).  In release 1.1 the sign-off
+configuration's ``[frozen]`` table compared the final database with it,
+keeping ``pins``, ``pin_order`` and ``outline`` (die and core).  Because
+the file holds no standard cells, the check's figures of added cells and
+rerouted nets counted the whole design, and only its three items were
+judged.  In release 1.2 the table compares the patched database with
+release 1.1's rebuilt final database and keeps ``base_layers`` as well.
 
 The bump position is not in the database.  It is set by ``BUMP_ORIGIN``
 (5.0, 9.5 um), ``BUMP_PITCH`` (50 um) and ``BUMP_SIZE`` (16 um) in
@@ -358,3 +367,60 @@ configuration, which the IR stage derives again from the database and
 stops on when they differ.  A later release keeps the position when
 ``git diff bb98fc9 -- flow/config.mk signoff/qrd.toml`` changes neither the
 three settings nor the ``[power]`` sources.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a functional change made in metal alone, with spare cells,
+on the final database of release 1.1 (commit ``cb1d657``), which the build
+rebuilds from that commit.  Every cell keeps its place and orientation,
+the ports and the outline stay those of release 1.1, and only metal and
+via layers up to M7 change.  The chip sees two changes:
+
+=================  ================================  ====================================
+Item               Releases 1.0 and 1.1              Release 1.2
+=================  ================================  ====================================
+IDCODE             ``0x1000_D001`` (version 1)       ``0x2000_D001`` (version 2)
+``op_code[11:4]``  read by nothing, no arcs in the   live inputs, with arcs in every
+                   timing models                     timing model
+=================  ================================  ====================================
+
+An op with any of ``op_code[11:4]`` set is dropped and sets the op error
+flag, whatever its opcode ("QRD slot interface", section "Decoded ops").
+The current issue stage drives these bits low, and the chip must connect
+them to it.  Release 1.1's models had no arcs on them, so a chip may have
+left them undriven, and a floating bit can drop STARTs.  They are timed
+with the 518 ps budget of the decoded ops like the rest of ``op_code``,
+and ``make check-liberty`` fails a model without arcs on them.
+
+The final netlist changed, since spare cells now check the reserved bits
+and give the IDCODE its new version.  The chip's scan patterns must
+therefore be generated again from release 1.2's netlist (``qrd.v``), and
+patterns made from release 1.1's netlist fail good release 1.2 dies.
+"Production test", section "Test-mode setup", names the inputs held
+during capture, ``op_code[11:4]`` among them.
+
+The LEF, the pins, the pin orders, the chain tables and the spare table's
+rows of unused cells are as in release 1.1.  ``make compare-views`` has
+release 1.1's own scripts write these views from the rebuilt base,
+compares each with release 1.2's and writes one line a file to
+``build/views/compare_release_1.1.txt``.  It fails when any differs.  The
+pin-order scripts may differ only in their first line, which names the
+database that they were written from, and the cells that the change used
+are listed apart.  The comparison has not yet been run on release 1.2.
+
+Changed masks
+^^^^^^^^^^^^^
+
+The list of changed masks comes from ``make mask-list``, which compares
+the GDS of releases 1.1 and 1.2 layer by layer
+(``scripts/compare_masks.py``) and fails on a change outside metal and via
+up to M7 or in the placed cells.  This list is not yet made, so the
+table below holds no figures.  It is filled from the release run, and the
+run is named with it.
+
+============  ======  ============  ============  ==============  ======
+GDS layer     Name    Shapes (1.1)  Shapes (1.2)  XOR area (um2)  Status
+============  ======  ============  ============  ==============  ======
+not yet made
+============  ======  ============  ============  ==============  ======

@@ -122,7 +122,8 @@ Chain          Stages  Inversion  Latches  Clock branches from ``scan_in``
 
 Each chain is five or six stages longer than in release 1.0, whose chains
 had 671 to 672 stages, and the segments and lockup latches are those of
-release 1.0.
+release 1.0.  Release 1.2 changes no chain, and ``make compare-views``
+compares its chain tables with these.
 
 Memory BIST
 -----------
@@ -242,7 +243,7 @@ Instructions
 ============  ====  ======  ==================================================
 Instruction   Code  Length  Capture and update
 ============  ====  ======  ==================================================
-IDCODE        0x1   32      captures ``0x1000_D001``
+IDCODE        0x1   32      captures ``0x2000_D001``
 MBIST_CTRL    0x8   1       captures the request, Update-DR writes it
 MBIST_STATUS  0x9   32      captures the status word, shifting writes nothing
 BYPASS        0xF   1       captures 0
@@ -265,11 +266,15 @@ IDCODE register
 =======  ======  ======================================
 Bits     Value   Field
 =======  ======  ======================================
-31:28    0x1     version
+31:28    0x2     version
 27:12    0x000D  part number
 11:1     0x000   manufacturer identity
 0        1       fixed by IEEE 1149.1
 =======  ======  ======================================
+
+Release 1.2, the metal-only change on release 1.1, reads version 2
+(``0x2000_D001``).  Releases 1.0 and 1.1 read version 1
+(``0x1000_D001``).
 
 MBIST_CTRL register
 ~~~~~~~~~~~~~~~~~~~
@@ -378,7 +383,8 @@ BIST        0          0        941 ps   TCK at most 50 MHz
 scan shift  1          1        10 ns    ``tap_trst_n`` held high, ``tap_tck``
                                          unused
 scan        1          0        10 ns    ``tap_trst_n`` as the pattern sets it,
-capture                                  ``tap_tck`` unused
+capture                                  ``tap_tck`` unused, functional inputs
+                                         held (subsection "Scan" below)
 ==========  =========  =======  =======  ==========================================
 
 In functional use the chip must hold ``test_mode`` and ``scan_en`` low at
@@ -399,7 +405,8 @@ Functional and BIST
 TAP is reset as above.  A BIST run through the TAP then takes these steps:
 
 #. Go from Test-Logic-Reset to Run-Test/Idle.  A 32-bit DR scan now reads
-   IDCODE (``0x1000_D001``), which locates the block on the chip's chain.
+   IDCODE (``0x2000_D001``, or ``0x1000_D001`` before release 1.2), which
+   locates the block on the chip's chain.
 #. Scan 0x8 into the instruction register and 1 into MBIST_CTRL.  If the
    request was already 1, scan 0 first so that the core sees an edge.
 #. Scan 0x9 into the instruction register and repeat 32-bit data scans of
@@ -430,6 +437,25 @@ leading filler bits as it has fewer stages, the TDO chain counting one stage
 fewer than it has flops.  In capture, ``rst_n`` and
 ``tap_trst_n`` act on the core and the TAP at the capturing edge, since
 both synchronizers are bypassed.
+
+In capture every flop loads its functional input, so the functional
+inputs must be held through the capture cycle:
+
+==========================================  ===================================
+Pins                                        Held during capture
+==========================================  ===================================
+``op_code[11:4]``                           low, as the issue stage drives them
+``op_valid``, ``op_code[15:12]``,           at the levels that the pattern sets
+``op_code[3:0]``, ``opnd_valid``,
+``opnd_data``, ``opnd_tag``,
+``rrow_ready``, ``rot_ready``
+==========================================  ===================================
+
+Release 1.1 did not read ``op_code[11:4]``.  From release 1.2 on, a high
+bit among them turns a START into an op that the queue drops, so they
+join the held inputs.  The final netlist of release 1.2 differs from
+release 1.1's, and the chip's scan patterns must be generated again from
+release 1.2's netlist.
 
 Shift power at TT is 7.15 mW, against 67.71 mW for the workload at full
 load, both on release 1.0's final database (``make check-scan-power``,

@@ -1,6 +1,11 @@
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+
+import spare_naming  # noqa: E402
 
 database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
 block = database.getChip().getBlock()
@@ -47,8 +52,9 @@ for inst in block.getInsts():
 # spare islands drawn as a frame round their cells, grown so that they show
 islands = {}
 for inst in block.getInsts():
-    if inst.getName().startswith("spare_"):
-        islands.setdefault(inst.getName().split("_")[1], []).append(inst.getBBox())
+    spare = spare_naming.parse(inst.getName())
+    if spare:
+        islands.setdefault(spare[0], []).append(inst.getBBox())
 grow = int(1.2 * dbu)
 for boxes in islands.values():
     emit("spare", odb.Rect(min(box.xMin() for box in boxes) - grow, min(box.yMin() for box in boxes) - grow,
@@ -59,3 +65,19 @@ for bterm in block.getBTerms():
         for box in bpin.getBoxes():
             if box.getTechLayer().getName() in ("M4", "M5"):
                 emit("pin", box)
+
+# nets of a metal patch, each wire widened to a micron so that it shows
+if os.environ.get("LAYOUT_NETS"):
+    grow = int(0.5 * dbu)
+    for name in open(os.environ["LAYOUT_NETS"]).read().split():
+        wire = block.findNet(name).getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            shape = odb.dbWirePathShape()
+            while paths.getNextShape(shape):
+                box = shape.shape.getBox()
+                emit("patched", odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))

@@ -8,7 +8,7 @@ colours = {
     "u_r_output": 0xe7298a, "u_lane_ctrl": 0x66a61e, "u_pass_queue": 0xe6ab02,
     "u_input": 0xa6761d, "u_param_fifo": 0x1f78b4, "u_slot": 0xb2df8a,
     "u_matrix": 0xfb9a99, "u_pivot": 0xfb9a99, "u_param": 0xfb9a99,
-    "macro": 0x555555, "pin": 0x000000, "other": 0xbbbbbb, "spare": 0x000000,
+    "macro": 0x555555, "pin": 0x000000, "other": 0xbbbbbb, "spare": 0x000000, "patched": 0xff0000,
 }
 
 layout = db.Layout()

@@ -1,6 +1,6 @@
 # database, modes and corners
 VIEWS ?= build/views
-VIEWS_ODB ?= $(BUILD)/6_final.odb
+VIEWS_ODB ?= $(FINAL).odb
 VIEWS_TIMING_MODES ?= func shift capture
 VIEWS_CORNERS := ss ff
 VIEWS_SDC := $(VIEWS)/sdc
@@ -53,7 +53,7 @@ $(wordlist 2,$(words $(PIN_ORDERS)),$(PIN_ORDERS)): $(firstword $(PIN_ORDERS)) ;
 # scan chains as the chain check traces them
 SCAN_TABLES := $(VIEWS)/$(TOP)_scan_chains.csv $(VIEWS)/$(TOP)_scan_segments.csv
 $(VIEWS_STAMPS)/scan_tables: $(VIEWS_ODB) FORCE
-	@flow/stamp.sh $@ $(VIEWS_ODB) scripts/check_scan.py flow/clock_branch.tcl "$(OPENROAD_VERSION)"
+	@flow/stamp.sh $@ $(VIEWS_ODB) scripts/check_scan.py scripts/check_report.py flow/clock_branch.tcl "$(OPENROAD_VERSION)"
 
 $(firstword $(SCAN_TABLES)): $(VIEWS_STAMPS)/scan_tables
 	@mkdir -p $(VIEWS_LOGS)
@@ -65,12 +65,14 @@ $(lastword $(SCAN_TABLES)): $(firstword $(SCAN_TABLES)) ;
 
 # spare islands with their cells, as the spare check finds them
 SPARE_TABLE := $(VIEWS)/$(TOP)_spares.csv
-$(VIEWS_STAMPS)/spares: $(VIEWS_ODB) FORCE
-	@flow/stamp.sh $@ $(VIEWS_ODB) scripts/check_spares.py "$(OPENROAD_VERSION)" $(call settings,SPARE_CELLS SPARE_TIE SPARE_REACH)
+VIEWS_SPARES_USED ?= $(ECO)/spares_used.tsv
+$(VIEWS_STAMPS)/spares: $(VIEWS_ODB) $(VIEWS_SPARES_USED) FORCE
+	@flow/stamp.sh $@ $(VIEWS_ODB) $(VIEWS_SPARES_USED) scripts/check_spares.py scripts/check_report.py \
+	  scripts/spare_naming.py flow/spare_names.txt "$(OPENROAD_VERSION)" $(call settings,SPARE_CELLS SPARE_TIE SPARE_REACH)
 
 $(SPARE_TABLE): $(VIEWS_STAMPS)/spares
 	@mkdir -p $(VIEWS_LOGS)
-	$(PIN) openroad -python -exit scripts/check_spares.py $(VIEWS_ODB) --table $@ \
+	$(PIN) openroad -python -exit scripts/check_spares.py $(VIEWS_ODB) --table $@ --used $(VIEWS_SPARES_USED) \
 	  > $(VIEWS_LOGS)/spares.log 2>&1 || { grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_LOGS)/spares.log; exit 1; }
 	@tail -1 $(VIEWS_LOGS)/spares.log
 

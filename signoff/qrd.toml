@@ -2,10 +2,16 @@ include = "signoff/qrd.limits.toml"
 design = "design.json"
 patience = 3
 
+# release 1.2 is the patched base; the changed points are listed with final
+# pointed at the base
+[vars]
+final = "build/eco/7_final"
+base = "build/base/tree/build/flow/6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"
@@ -27,15 +33,14 @@ sdc = ["constraints/shift.sdc", "constraints/ports.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc", "constraints/ports.sdc"]
 
-# release 1.0's die, rows and signal pins (scripts/release_pins.tcl), which
-# every later release keeps
+# release 1.2 changes metal and vias alone: the rebuilt base of release 1.1
+# (eco/release-1.1.sha256 holds its checksums) keeps its cells, places, fill,
+# pins and outline
 [frozen]
-start = "signoff/release-1.0-pins.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "integration placed release 1.0; later releases keep its outline and pins"
+start = "$base.odb"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a metal-only change on release 1.1's base layers"
 
-# the kit's register files with our own models; power reads a view without the
-# kit's internal power, made by 'make macro-views', and adds the specified figure
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
@@ -105,8 +110,3 @@ sources.VSS = [["M9", 7.500, 52.500], ["M9", 7.500, 54.500], ["M9", 7.500, 56.50
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, placed where a chain passes between clock branches"
-
-[[allow]]
-what = "unread_input"
-names = ["op_code[4]", "op_code[5]", "op_code[6]", "op_code[7]", "op_code[8]", "op_code[9]", "op_code[10]", "op_code[11]"]
-reason = "bits 11:4 of a decoded op are reserved and ignored (QRD slot interface, Decoded ops)"
