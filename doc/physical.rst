@@ -344,6 +344,56 @@ without the island whose loss leaves a cell farthest from the others, where
 it must fail.  ``make views`` writes the spare table from the final
 database.
 
+Metal-only change
+-----------------
+
+Release 1.2 is made on release 1.1's final database with spare cells and
+wiring alone.  The base is release 1.1's own tree, taken from commit
+``cb1d657`` into ``build/base`` and built there by its own flow at 8
+threads, since detailed routing repeats exactly only at a fixed thread
+count (``flow/base.mk``).  The build stops when the rebuilt final netlist
+or DEF differs from the checksums of release 1.1's release run
+(``eco/release-1.1.sha256``).
+
+The change is found, not written by hand.  An equivalence run of the base's
+final netlist against the new RTL's synthesized netlist lists the registers
+whose next state differs (``make build/eco/changed_points.txt``).  The
+patch script ``eco/patch.py`` then maps the smallest logic that gives those
+registers their new inputs onto the spares nearest the loads and pins:
+
+==========================  =================================================
+Change                      Patch on the base
+==========================  =================================================
+reserved op bits            a spare buffer on each of ``op_code[11:4]``, a
+                            tree of four NOR2, two NAND2 and one NOR2, and an
+                            OA21 (A2 left on the tie) between ``op_code[12]``'s
+                            port buffer and the repeater that feeds the four
+                            op queue entries
+IDCODE version              an AO21 and a NAND2 with an OA21 on the D inputs
+                            of bits 29 and 28 of the TAP's data register,
+                            fed by two existing nets whose AND is the IDCODE
+                            capture condition
+==========================  =================================================
+
+The two TAP nets are found by value: the script evaluates every net of the
+two registers' input cones over every pattern of their inputs, with the
+Liberty functions of the cells, and takes the pair whose AND equals the
+difference between the base's and the new netlist's next state.  It checks
+every patched register's next state against the new netlist in the same
+way, and stops unless the new logic reaches exactly the changed points.
+Spare cells and tie nets that it uses lose dont_touch only while they are
+rewired.
+
+The patched nets are routed in a scratch database read from the patched
+DEF, in which every other routed net is made a special net with its shapes
+as special wires, so that the router can neither move nor reroute them
+(``eco/route.py``).  Their wires alone are then copied into the patched
+database (``eco/splice.py``), on M2 to M7.  No cell is added, moved,
+resized or swapped, and no later stage places, buffers, fills or repairs.
+``[frozen]`` in the sign-off configuration keeps the base layers, pins, pin
+order and outline against the rebuilt base, and ``make mask-list`` lists
+the mask layers that differ between the two releases' GDS.
+
 Power grid
 ----------
 

@@ -21,7 +21,7 @@ for name in sorted(free):
     if source.isSpecial():
         sys.exit(f"splice: net {name} was held, not routed")
     wires.copy_wire(source, target)
-    if wires.shapes(source) != wires.shapes(target):
+    if wires.encoding(source) != wires.encoding(target):
         sys.exit(f"splice: the wire of {name} changed in the copy")
     if target.getWire() is None and len(target.getITerms()) + len(target.getBTerms()) > 1:
         sys.exit(f"splice: net {name} has no wire")

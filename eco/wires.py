@@ -11,6 +11,28 @@ def wire_shapes(wire):
             yield path_shape.shape
 
 
+def patch_rects(wire):
+    """The router's patch rectangles, which the path iterator leaves out, as
+    (layer, box) from the last point of their path."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = rect_offsets(wire, decoder)
+            yield layer, odb.Rect(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+
+
 def hold_as_special(block, free_names):
     """Turn every routed signal net not in free_names into a special net whose
     shapes are special wires, so that the router treats them as fixed."""
@@ -29,10 +51,20 @@ def hold_as_special(block, free_names):
             else:
                 odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
+        for layer, box in patch_rects(wire):
+            odb.dbSBox_create(swire, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
         odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
     return held
+
+
+def rect_offsets(wire, decoder):
+    # the binding's getRect cannot return its offsets, so they are read from
+    # the wire's data, where a patch rectangle keeps its four offsets from the
+    # last point
+    at = decoder.getJunctionId()
+    return [wire.getData(at + index) for index in range(4)]
 
 
 def copy_wire(source_net, target_net):
@@ -61,7 +93,6 @@ def copy_wire(source_net, target_net):
         return target_block.findNonDefaultRule(rule.getName()) if rule is not None else None
 
     last = None
-    point = None
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
@@ -75,22 +106,15 @@ def copy_wire(source_net, target_net):
         elif opcode == odb.dbWireDecoder.VWIRE:
             encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer_of(), decoder.getWireType())
         elif opcode == odb.dbWireDecoder.POINT:
-            point = decoder.getPoint()
-            last = encoder.addPoint(*point)
+            last = encoder.addPoint(*decoder.getPoint())
         elif opcode == odb.dbWireDecoder.POINT_EXT:
-            x, y, ext = decoder.getPoint_ext()
-            point = (x, y)
-            last = encoder.addPoint(x, y, ext)
+            last = encoder.addPoint(*decoder.getPoint_ext())
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             last = encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
         elif opcode == odb.dbWireDecoder.VIA:
             last = encoder.addVia(target_block.findVia(decoder.getVia().getName()))
         elif opcode == odb.dbWireDecoder.RECT:
-            # the binding cannot return the offsets, so they come from the shape
-            shape = odb.dbShape()
-            source.getShape(decoder.getJunctionId(), shape)
-            last = encoder.addRect(shape.xMin() - point[0], shape.yMin() - point[1],
-                                   shape.xMax() - point[0], shape.yMax() - point[1])
+            last = encoder.addRect(*rect_offsets(source, decoder))
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             encoder.addITerm(target_block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
@@ -106,14 +130,37 @@ def copy_wire(source_net, target_net):
     encoder.end()
 
 
-def shapes(net):
-    """The layer and box of every shape of a net's wire, sorted."""
+def encoding(net):
+    """The wire as its sequence of decoded steps, with objects by name."""
     wire = net.getWire()
-    found = []
-    for shape in wire_shapes(wire) if wire is not None else []:
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            found.append((via.getName(),) + tuple(shape.getViaXY()))
+    steps = []
+    if wire is None:
+        return steps
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return steps
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            step = (decoder.getLayer().getName(), decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            step = (decoder.getJunctionValue(), decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            step = tuple(decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            step = tuple(decoder.getPoint_ext())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            step = (decoder.getTechVia().getName(),)
+        elif opcode == odb.dbWireDecoder.VIA:
+            step = (decoder.getVia().getName(),)
+        elif opcode == odb.dbWireDecoder.RECT:
+            step = tuple(rect_offsets(wire, decoder))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            step = (iterm.getInst().getName(), iterm.getMTerm().getName())
+        elif opcode == odb.dbWireDecoder.BTERM:
+            step = (decoder.getBTerm().getName(),)
         else:
-            found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return sorted(found)
+            step = ()
+        steps.append((opcode,) + step)
