@@ -281,7 +281,7 @@ $(eval $(call ir_stage,$(BUILD),3_2_place))
 $(eval $(call ir_stage,$(ECO),7_final))
 
 # layout picture: cells coloured by unit, macros, pins and the outline
-$(REPORTS)/3_2_place.png: $(BUILD)/3_2_place.odb flow/layout_dump.py flow/layout_image.py
+$(REPORTS)/3_2_place.png: $(BUILD)/3_2_place.odb flow/layout_dump.py flow/layout_image.py eco/wires.py
 	$(PIN) openroad -python -exit flow/layout_dump.py $< $(BUILD)/3_2_place.shapes > $(LOGS)/layout_dump.log
 	LAYOUT_DUMP=$(BUILD)/3_2_place.shapes LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
 
@@ -290,7 +290,7 @@ $(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/layout_dump.py flow/layout_ima
 	LAYOUT_DUMP=$(BUILD)/6_final.shapes LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
 
 # the patched release with its patched nets drawn
-$(REPORTS)/7_final.png: $(FINAL).odb $(ECO)/patched_nets.txt flow/layout_dump.py flow/layout_image.py
+$(REPORTS)/7_final.png: $(FINAL).odb $(ECO)/patched_nets.txt flow/layout_dump.py flow/layout_image.py eco/wires.py
 	@mkdir -p $(REPORTS) $(LOGS)
 	LAYOUT_NETS=$(ECO)/patched_nets.txt $(PIN) openroad -python -exit flow/layout_dump.py $< $(FINAL).shapes \
 	  > $(LOGS)/layout_dump_7_final.log

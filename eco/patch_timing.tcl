@@ -1,17 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
-
-# one mode and corner a session, as sign-off times them
 set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(LIBS_[string toupper $corner]) {
-  read_liberty $lib
-}
-read_db $::env(PATHS_ODB)
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_mode_sdc $mode
-set_propagated_clock [all_clocks]
+load_timing_corner $::env(PATHS_ODB) $::env(PATHS_SPEF) $mode $corner
 
 # the worst path through each patched net, and the worst slew on it; a tie
 # net carries no path

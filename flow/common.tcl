@@ -30,6 +30,20 @@ proc read_mode_sdc {mode} {
   }
 }
 
+# one corner a session, as sign-off times them, so that the port budgets
+# follow the mean clock arrival of that corner alone
+proc load_timing_corner {odb spef mode corner} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib $::env(LIBS_[string toupper $corner]) {
+    read_liberty $lib
+  }
+  read_db $odb
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_mode_sdc $mode
+  set_propagated_clock [all_clocks]
+}
+
 proc save_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
 }

@@ -3,9 +3,12 @@ import sys
 
 import odb
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(root, "scripts"))
+sys.path.insert(0, os.path.join(root, "eco"))
 
 import spare_naming  # noqa: E402
+import wires  # noqa: E402
 
 database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
 block = database.getChip().getBlock()
@@ -71,13 +74,6 @@ if os.environ.get("LAYOUT_NETS"):
     grow = int(0.5 * dbu)
     for name in open(os.environ["LAYOUT_NETS"]).read().split():
         wire = block.findNet(name).getWire()
-        if wire is None:
-            continue
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        while paths.getNextPath(path):
-            shape = odb.dbWirePathShape()
-            while paths.getNextShape(shape):
-                box = shape.shape.getBox()
-                emit("patched", odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
+        for shape in wires.wire_shapes(wire) if wire is not None else []:
+            box = shape.getBox()
+            emit("patched", odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))

@@ -4,6 +4,8 @@ import sys
 
 import odb
 
+from check_report import check, finish
+
 TOLERANCE = 0.01
 
 
@@ -22,13 +24,6 @@ def flow_settings(path):
 database_path = sys.argv[1]
 start_path = sys.argv[2] if len(sys.argv) > 2 else None
 settings = flow_settings("flow/config.mk")
-failures = []
-passes = []
-
-
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    (passes if condition else failures).append(message)
 
 
 def load(path):
@@ -275,5 +270,4 @@ check(not supply_low, f"each supply has M9 straps ({supply_low})")
 
 print("note  scan chains are judged by scripts/check_scan.py")
 
-print(f"{len(passes)} passed, {len(failures)} failed")
-sys.exit(1 if failures else 0)
+finish()

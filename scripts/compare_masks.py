@@ -5,10 +5,11 @@ import csv
 import os
 import re
 import sys
-import traceback
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
+
+from check_report import check, failures, finish, note
 
 # cells that KLayout's DEF reader makes for vias; every other child of the
 # top cell is a placed cell (logic, spares, taps, fill, macros)
@@ -16,33 +17,6 @@ VIA_PREFIX = "VIA_"
 EXAMPLES = 5
 WINDOWS_MAX = 10000
 TILE = 40.0
-
-failures = []
-passes = []
-
-
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    (passes if condition else failures).append(message)
-
-
-def note(message):
-    print("note  " + message)
-
-
-def finish():
-    print(f"{len(passes)} passed, {len(failures)} failed")
-    sys.exit(1 if failures else 0)
-
-
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    check(False, f"comparison ran to its end ({kind.__name__}: {value})")
-    finish()
-
-
-sys.excepthook = crashed
-
 
 def read_layer_names(kit):
     names = {}
