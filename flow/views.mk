@@ -11,7 +11,7 @@ VIEW_INPUTS = $(VIEWS_ODB) flow/views.tcl "$(OPENROAD_VERSION)" "$(LEF_FILES)" \
 
 # name, view, corners, constraints read, output, further inputs, mode
 define view_rule
-$(VIEWS_STAMPS)/$(1): $(VIEWS_ODB) FORCE
+$(VIEWS_STAMPS)/$(1): $(VIEWS_ODB) $(6) FORCE
 	@flow/stamp.sh $$@ $(VIEW_INPUTS) $(2) "$(3)" $(4) $(6)
 
 $(5): $(VIEWS_STAMPS)/$(1) $(LIBS_SS) $(LIBS_FF) $(6)

@@ -143,8 +143,10 @@ by more than 2%:
   chain 4, at +4.8 ps (SS), +7.0 ps (TT) and +5.8 ps (FF).  It is a port
   path under the scan ports' input delay, and the spares' extra stages
   moved this flop to the head of chain 4.  The ECO's scans on the routed
-  database did not list it, so it stood above the 5 ps margin there; why
-  it came out at +4.8 ps at SS after the ECO was not traced.  The ECO
+  database did not list it, so it stood above the 5 ps margin there.  It
+  came out 0.39 ps lower at SS after the ECO, through a clock root net and
+  two neighbouring nets that the ECO's route changed (see Hold of chain 4's
+  first hop below).  The ECO
   margin is 5 ps in every corner, and release 1.0's +6.2 ps at FF was
   the margin that its layout happened to leave, not a target.  Its twin
   on chain 1 (``scan_in[1]`` into ``u_param[0].u_ram.u_collar.fail_addr[4]``)
@@ -288,6 +290,136 @@ path, the launching register or the port's buffer included.
      - ``u_param_unit.shift_a_pipe[0][52]`` (SI)
      - +7.2
      - 1
+
+Hold of chain 4's first hop
+---------------------------
+
+The hold path from ``scan_in[4]`` into the SI pin of
+``u_lane_math.g_product[6].u_mult.carry[17]`` was timed in shift, one
+corner a session as ``make worst-paths`` reads them, on the routed database
+before the ECO (``5_2_route.odb`` with ``5_2_route.spef``) and on the final
+one (``6_final.odb`` with the views' ``qrd.spef``).  The final sessions
+give sign-off's figures.  The hop had +5.21 ps at SS and +6.17 ps at FF
+before the ECO, so the ECO took 0.39 and 0.33 ps from it.  The same
+sessions on ``5_3_eco.odb``, extracted as the ECO stage extracts, and on
+``6_final.odb`` extracted the same way give the final figures to 0.1 fs,
+so fill and the views' extraction add nothing.  Each session ran through
+``make tcl`` on the release build folder, read the corner's Liberty, the
+database, its SPEF, ``constraints/shift.sdc`` and ``constraints/ports.sdc``
+with propagated clocks, and reported:
+
+::
+
+   report_checks -path_delay min -from [get_ports {scan_in[4]}] -format full_clock_expanded \
+     -fields {slew cap input_pins fanout} -digits 4
+
+The hop is a port buffer at the left edge (``input551``) and 125 um of
+wire on M3 to M6 (``net550``) to the flop near the lane.  Its input delay of
+0 ps is referenced to the clock pin of the register nearest the mean clock
+arrival, and the report shows that pin as the launch.  At SS:
+
+::
+
+   before the ECO
+   264.8656 ^ u_param_unit.norm_a_pipe[0][170]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   321.4424 v u_lane_math.g_product[6].u_mult.carry[17]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   300.7399 ^ u_lane_math.g_product[6].u_mult.carry[17]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     5.2074   slack (MET)
+
+   final
+   264.6470 ^ u_param_unit.u_newton.u_error_mult.sum_high[23]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   321.0727 v u_lane_math.g_product[6].u_mult.carry[17]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   300.7482 ^ u_lane_math.g_product[6].u_mult.carry[17]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     4.8167   slack (MET)
+
+=======================================  =========  ========  =========  ========
+Term (ps, fF)                            SS before  SS after  FF before  FF after
+=======================================  =========  ========  =========  ========
+mean clock arrival at the registers      284.62     284.44    167.53     167.32
+clock at ``clkbuf_1_0_0_clk_regs/A``     77.41      77.14     45.65      45.35
+launch, clock at the reference register  264.87     264.65    156.55     156.34
+``input551`` delay                       41.04      40.92     19.11      19.06
+``net550`` wire capacitance              15.93      15.82     15.93      15.82
+``net550`` wire delay                    14.74      14.70     14.23      14.19
+slew at the SI pin                       68.05      67.79     52.37      52.21
+data arrival                             321.44     321.07    190.38     190.08
+clock at the flop                        300.74     300.75    172.52     172.53
+library hold time                        7.50       7.51      3.70       3.72
+slack                                    +5.21      +4.82     +6.17      +5.83
+=======================================  =========  ========  =========  ========
+
+Two terms moved, the launch and the data wire, and neither through a change
+on the hop itself.  ``net550`` and the port's net kept every wire, and the
+flop's clock moved by 0.01 ps.
+
+The launch moved 0.22 ps earlier at both corners.  The ECO unrouted 125
+signal nets, but the wires of 143 nets differ between ``5_2_route.odb`` and
+``5_3_eco.odb``.  Among them are 17 clock nets, which the ECO never
+unroutes and which its detailed route changed while it cleared its
+violations.  One is ``clknet_0_clk_regs``, the root net from
+``clkbuf_0_clk_regs`` to the buffers of both halves of the tree, whose wire
+delay to ``clkbuf_1_0_0_clk_regs`` fell from 2.39 to 2.03 ps at SS.  The
+registers of that half get their clock about 0.27 ps earlier and the mean
+arrival fell by 0.18 ps (0.21 ps at FF), so the port budgets took another
+register as reference, 0.22 ps earlier than the last.  Chain 4's first flop
+sits on the other half, behind ``clkbuf_1_1_0_clk_regs``, so its capture
+did not move.
+
+The port buffer and the wire became 0.15 ps faster at SS (0.09 ps at FF).
+The ECO routed again the nets ``net547`` and ``net548``, the hops of
+``scan_in[1]`` and ``scan_in[2]`` from the port buffers beside
+``input551`` into the two new delay cells, and both pass ``net550``
+closely.  The extracted capacitance of ``net550`` fell by 0.11 fF, all of
+it in the part to ground.
+
+The ECO's scan reads both corners in one session, which picks the
+reference register across both, and there the hop had +5.41 ps at SS and
++6.36 ps at FF on the routed database, 0.41 ps above the margin, so it was
+not listed.  The ECO stage times nothing after its own route.  The hop
+remains at +4.8 ps at SS, inside the 5 ps ECO margin and above the 0 ps
+that sign-off requires.
+
+Views written twice
+-------------------
+
+``make views`` wrote the six Liberty views from 02:33 to 02:34 and the
+five SDC views from 02:36 to 02:38, and ``make check-views``, among the own
+checks of ``make signoff``, wrote all eleven again from 03:04 to 03:08.  The
+settings are the same in both makes (``make -p`` gives equal
+``VIEWS_ODB``, ``LIBS_SS``, ``LIBS_FF`` and ``VIEW_INPUTS`` with and
+without ``CHECK_ODB`` and ``FLOORPLAN_ODB``).  The cause is a stamp input.
+The stamp of a Liberty or SDC view hashes ``build/views/qrd.spef``, but its
+rule depends only on ``VIEWS_ODB``, so under ``make -j4`` of a clean build
+the stamps were written while the SPEF was still being extracted, and
+``flow/stamp.sh`` recorded its name without its content.  The next make
+found the SPEF, the stamps changed, and the views were older than their
+stamps.  The run's stamps show it: those of the LEF, netlist, SPEF and pin
+views, which do not read the SPEF, carry 02:31, and the eleven others
+03:03.  The stamp of ``qrd_func_ss.lib``, recomputed with the build's
+arguments, begins with ``c063c1e6`` without the SPEF and with
+``7e46e795`` with it, as the one that the run left does.  On a clone of ``cb1d657`` whose view sessions
+only copied the run's views, ``make -j4`` of the eleven views and then the
+same make with the own checks' variables repeated it:
+
+::
+
+   Prerequisite 'build/views/stamps/liberty_func_ss' is newer than target 'build/views/qrd_func_ss.lib'.
+   Must remake target 'build/views/qrd_func_ss.lib'.
+
+The first writing was overwritten, but the run's listing gives each file
+the size of the second, and a third writing of ``qrd_shift_ss.lib`` from
+the run's database and SPEF is equal byte for byte to the one kept.  The
+smallest fix, not applied, makes the stamp wait for the view's further
+inputs, and on the clone the second make then wrote nothing:
+
+::
+
+   --- a/flow/views.mk
+   +++ b/flow/views.mk
+   @@ define view_rule
+   -$(VIEWS_STAMPS)/$(1): $(VIEWS_ODB) FORCE
+   +$(VIEWS_STAMPS)/$(1): $(VIEWS_ODB) $(6) FORCE
+            @flow/stamp.sh $$@ $(VIEW_INPUTS) $(2) "$(3)" $(4) $(6)
 
 Trial build
 -----------

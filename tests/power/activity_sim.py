@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: tests/power/activity_sim.py workload|shift NETLIST SAIF
+# usage: tests/power/activity_sim.py workload|shift NETLIST SAIF [--cycles=N]
 
 import json
 import os
@@ -14,6 +14,10 @@ import tomllib
 root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 chains = 12
 shift_cycles = 2000
+
+# output ports whose data counts only while their valid is high
+transfer_ports = {"R": ("rrow_valid", "rrow_ready", "rrow_"), "parameter": ("rot_valid", "rot_ready", "rot_")}
+resets = ("rst_n", "tap_trst_n")
 
 
 def fail(message):
@@ -31,7 +35,8 @@ def run(command, log, limit):
 
 
 def build(sources, top, folder):
-    status = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    jobs = str(min(4, len(os.sched_getaffinity(0))))
+    status = run(["verilator", "--binary", "--timing", "-j", jobs, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                   "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique",
                   "--top-module", top, "-Mdir", folder, "-o", top] + sources,
                  os.path.join(folder + ".log"), 3600)
@@ -74,7 +79,38 @@ def ports(netlist, top):
     return [(direction, width.strip(), name) for direction, width, name in found]
 
 
-def record(design, inputs, folder):
+def sampler(scope, names):
+    # every rising clk edge, as the bench samples its ports
+    values = ", ".join(f"{scope}{name}" for name in names)
+    return f"""  int trace;
+  string trace_path;
+  longint edges;
+
+  initial begin
+    edges = 0;
+    if (!$value$plusargs("outputs=%s", trace_path))
+      $fatal(1, "+outputs is needed");
+    trace = $fopen(trace_path, "w");
+    if (trace == 0)
+      $fatal(1, "cannot open %s", trace_path);
+    forever begin
+      @(posedge {scope}clk);
+      edges++;
+      $fwrite(trace, "%0d %0d{' %b' * len(names)}\\n", edges, $time, {values});
+    end
+  end
+
+  final
+    $fclose(trace);
+"""
+
+
+def sampled(port_list):
+    outputs = [name for direction, _, name in port_list if direction == "output"]
+    return outputs + [ready for _, ready, _ in transfer_ports.values()] + list(resets)
+
+
+def record(design, inputs, names, folder):
     # The workload bench runs on the RTL, and every change at the design's
     # inputs is written with its time, to be replayed on the netlist. Verilator
     # 5.046 stops with an internal error (V3Localize) when it traces this bench.
@@ -108,13 +144,14 @@ module activity_record;
     $fclose(file);
   end
 
+{sampler("bench.dut.", names)}
 endmodule
 """)
     sources = design["files"] + design["bench"]["files"] + [recorder]
     return build(sources, "activity_record", os.path.join(folder, "record"))
 
 
-def replay(top, port_list, inputs, folder):
+def replay(top, port_list, inputs, names, folder):
     declarations = "".join(f"  {'logic' if direction == 'input' else 'wire'} {width + ' ' if width else ''}{name};\n"
                            for direction, width, name in port_list)
     bench = os.path.join(folder, "activity_replay.sv")
@@ -126,23 +163,29 @@ module activity_replay;
 {declarations}
   {top} dut (.*);
 
+{sampler("", names)}
   initial begin
     int file;
     string path;
     longint at;
+    longint cycles;
     logic [$bits({{{', '.join(inputs)}}}) - 1:0] value;
 
     if (!$value$plusargs("stimulus=%s", path))
       $fatal(1, "+stimulus is needed");
+    if (!$value$plusargs("cycles=%d", cycles))
+      cycles = 0;
     file = $fopen(path, "r");
     if (file == 0)
       $fatal(1, "cannot open %s", path);
     while ($fscanf(file, "%d %b\\n", at, value) == 2) begin
       if (at > $time)
         #(at - $time);
+      if (cycles > 0 && edges >= cycles)
+        break;
       {{{', '.join(inputs)}}} = value;
     end
-    $display("REPLAY DONE %0d ps", $time);
+    $display("REPLAY DONE %0d ps, %0d cycles", $time, edges);
     $finish;
   end
 
@@ -151,10 +194,100 @@ endmodule
     return bench
 
 
+def read_trace(path, names):
+    samples = []
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if len(fields) != len(names) + 2:
+                fail(f"{path} line {number}: {len(fields)} fields, {len(names) + 2} expected")
+            samples.append((int(fields[0]), int(fields[1]), dict(zip(names, fields[2:]))))
+    if not samples:
+        fail(f"no samples in {path}")
+    return samples
+
+
+def transfers(names):
+    ports = {}
+    for port, (valid, ready, prefix) in transfer_ports.items():
+        fields = [name for name in names if name.startswith(prefix) and name not in (valid, ready)]
+        if valid not in names or ready not in names or not fields:
+            fail(f"no {port} port among the sampled ports")
+        ports[port] = (valid, ready, fields)
+    return ports
+
+
+def count_transfers(samples, names):
+    ports = transfers(names)
+    counts = dict.fromkeys(ports, 0)
+    for _, _, values in samples:
+        for port, (valid, ready, _) in ports.items():
+            if values[valid] == "1" and values[ready] == "1":
+                counts[port] += 1
+    return counts
+
+
+def compare(expected_path, actual_path, names, cycles):
+    # Every output is compared at every edge once both resets have been
+    # asserted and released, since the flops power up at random before that.
+    # Data of the R and parameter ports is compared only while its valid is high.
+    expected = read_trace(expected_path, names)
+    actual = read_trace(actual_path, names)
+    if cycles:
+        expected = expected[:cycles]
+    if len(actual) != len(expected):
+        fail(f"the netlist was sampled at {len(actual)} clk edges, the RTL at {len(expected)}")
+    ports = transfers(names)
+    inputs = set(resets) | {ready for _, ready, _ in ports.values()}
+    outputs = [name for name in names if name not in inputs]
+
+    asserted = set()
+    compared = 0
+    counts = dict.fromkeys(ports, 0)
+    mismatches = []
+    for (edge, at, want), (actual_edge, actual_at, got) in zip(expected, actual):
+        if (edge, at) != (actual_edge, actual_at):
+            fail(f"edge {actual_edge} at {actual_at} ps on the netlist, edge {edge} at {at} ps on the RTL")
+        if len(asserted) < len(resets) or any(want[name] != "1" for name in resets):
+            asserted.update(name for name in resets if want[name] == "0")
+            continue
+
+        compared += 1
+        ignored = set()
+        for port, (valid, ready, fields) in ports.items():
+            if want[valid] != "1":
+                ignored.update(fields)
+            elif want[ready] == "1":
+                counts[port] += 1
+        for name in outputs:
+            if name not in ignored and got[name] != want[name]:
+                mismatches.append((edge, at, name, want[name], got[name]))
+
+    if compared == 0:
+        fail("no clk edge after both resets to compare")
+    last_edge, last_at, _ = expected[-1]
+    print(f"outputs compared at {compared} clk edges, to edge {last_edge} at {last_at} ps: "
+          + ", ".join(f"{count} {port} transfers" for port, count in counts.items()))
+    for edge, at, name, want, got in mismatches[:10]:
+        print(f"  edge {edge} at {at} ps: {name} is {int(got, 2):#x} on the netlist, {int(want, 2):#x} on the RTL")
+    if mismatches:
+        fail(f"{len(mismatches)} output mismatches between the netlist and the RTL, "
+             f"first at clk edge {mismatches[0][0]}")
+
+
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("workload", "shift"):
-        fail("usage: tests/power/activity_sim.py workload|shift NETLIST SAIF")
-    kind, netlist, saif = sys.argv[1], os.path.abspath(sys.argv[2]), os.path.abspath(sys.argv[3])
+    arguments = sys.argv[1:]
+    cycles = 0
+    if arguments and arguments[-1].startswith("--cycles="):
+        count = arguments.pop().removeprefix("--cycles=")
+        if not count.isdigit() or int(count) == 0:
+            fail("--cycles needs a positive count of clk edges")
+        cycles = int(count)
+    if len(arguments) != 3 or arguments[0] not in ("workload", "shift"):
+        fail("usage: tests/power/activity_sim.py workload|shift NETLIST SAIF [--cycles=N]")
+    kind, netlist, saif = arguments[0], os.path.abspath(arguments[1]), os.path.abspath(arguments[2])
+    if cycles and kind != "workload":
+        fail("--cycles applies to the workload only")
     if not os.path.isfile(netlist):
         fail(f"no netlist {netlist}")
     for tool in ("verilator", "yosys"):
@@ -180,10 +313,13 @@ def main():
     if kind == "workload":
         port_list = ports(netlist, design["top"])
         inputs = [name for direction, _, name in port_list if direction == "input"]
+        names = sampled(port_list)
+        expected = os.path.join(folder, "outputs_rtl.txt")
+        actual = os.path.join(folder, "outputs_netlist.txt")
         plusargs = workload_run(design)
-        recorder = record(design, inputs, folder)
+        recorder = record(design, inputs, names, folder)
         log = os.path.join(folder, "record.log")
-        status = run([recorder] + plusargs + [f"+stimulus={stimulus}"], log, 600)
+        status = run([recorder] + plusargs + [f"+stimulus={stimulus}", f"+outputs={expected}"], log, 600)
         with open(log) as source:
             lines = [line.strip() for line in source if line.strip()]
         if status != 0 or "BENCH PASS" not in lines or any("BENCH FAIL" in line for line in lines):
@@ -192,9 +328,19 @@ def main():
         for line in lines:
             if line.startswith("FIGURE") or line.startswith("workload:"):
                 print(f"  {line}")
+
+        # the recorder's samples must count the transfers that the bench checked
+        beats = re.search(r"(\d+) R beats, (\d+) parameter beats", " ".join(lines))
+        if beats is None:
+            fail(f"no count of R and parameter beats in {log}")
+        recorded = count_transfers(read_trace(expected, names), names)
+        if (recorded["R"], recorded["parameter"]) != tuple(int(count) for count in beats.groups()):
+            fail(f"the recorder saw {recorded['R']} R and {recorded['parameter']} parameter transfers, "
+                 f"the bench {beats.group(1)} and {beats.group(2)}")
+
         bench = "activity_replay"
-        bench_files = [replay(design["top"], port_list, inputs, folder)]
-        plusargs = [f"+stimulus={stimulus}"]
+        bench_files = [replay(design["top"], port_list, inputs, names, folder)]
+        plusargs = [f"+stimulus={stimulus}", f"+outputs={actual}"] + ([f"+cycles={cycles}"] if cycles else [])
         done = "REPLAY DONE"
     else:
         # random data from a random start state, so every scan flop toggles
@@ -225,8 +371,12 @@ def main():
         finished = any(line.startswith(done) for line in source)
     if status != 0 or not finished:
         fail(f"{kind} simulation of the netlist did not complete, see {log}")
+    if kind == "workload":
+        compare(expected, actual, names, cycles)
     os.replace(saif + ".part", saif)
     print(f"builds and runs {built - started:.0f} s, netlist run {time.time() - built:.0f} s")
+    if cycles:
+        print(f"note: the activity covers the first {cycles} clk edges only")
     print(f"PASS: {kind} activity of {netlist} in {saif}")
 
 
