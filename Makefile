@@ -238,18 +238,20 @@ GRT_REPORTS := $(foreach mode,$(MODES),$(REPORTS)/timing_5_1_grt_$(mode).txt)
 $(BUILD)/5_2_route.odb: | $(GRT_REPORTS)
 grt-reports: $(GRT_REPORTS)
 
-# switching activity for power: the bench's workload run, replayed on the
-# synthesized netlist, and random data shifted through the final chains
+# switching activity for power: the bench's workload run, replayed on a
+# netlist whose names the database shares (the final one of a metal-only
+# release), and random data shifted through the final chains
+WORKLOAD_NETLIST ?= $(FINAL).v
 WORKLOAD_ACTIVITY := $(BUILD)/activity/workload.saif
 SHIFT_ACTIVITY := $(BUILD)/activity/shift.saif
 export ACTIVITY_SCOPE ACTIVITY_MIN_ANNOTATED WORKLOAD_ACTIVITY SHIFT_ACTIVITY
 ACTIVITY_INPUTS = tests/power/activity_sim.py sim/cell_models.py $(call design_field,["bench"]["files"]) \
 	"$(shell verilator --version)" $(call settings,ACTIVITY_SCOPE)
-$(STAMPS)/workload_activity: $(BUILD)/1_synth.v FORCE
+$(STAMPS)/workload_activity: $(WORKLOAD_NETLIST) FORCE
 	@flow/stamp.sh $@ $< $(ACTIVITY_INPUTS) $(RTL_FILES) design.json signoff/qrd.toml
 
 $(WORKLOAD_ACTIVITY): $(STAMPS)/workload_activity
-	$(PIN) $(PYTHON) tests/power/activity_sim.py workload $(BUILD)/1_synth.v $@
+	$(PIN) $(PYTHON) tests/power/activity_sim.py workload $(WORKLOAD_NETLIST) $@
 
 $(STAMPS)/shift_activity: $(FINAL).v FORCE
 	@flow/stamp.sh $@ $< $(ACTIVITY_INPUTS) tests/scan/qrd_scan_tb.sv
@@ -261,7 +263,8 @@ activity: $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY)
 .PHONY: activity
 
 # static drop, fed at the sign-off configuration's points, at placement in
-# CI's flow and on the patched final database at sign-off
+# the flow (with WORKLOAD_NETLIST set to the synthesized netlist) and on the
+# patched final database at sign-off
 IR_SETTINGS := SUPPLY_VOLTAGE BUMP_PITCH BUMP_ORIGIN BUMP_SIZE M8_RESISTANCE M9_RESISTANCE MACRO_POWER_MW \
 	ACTIVITY_SCOPE ACTIVITY_MIN_ANNOTATED
 export $(IR_SETTINGS)
@@ -367,13 +370,31 @@ sim-bist: $(SIM_NETLIST)
 
 .PHONY: sim-scan sim-reset sim-bist
 
+# hand mutants of release 1.2's logic (reserved op bits, IDCODE), 20 to 35
+# minutes, so they run beside the flow in make signoff and stay out of CI;
+# the own check reads the result
+MUTANTS_NEW_LOGIC := build/mutants/new_logic.log
+$(STAMPS)/mutants_new_logic: FORCE
+	@flow/stamp.sh $@ $(RTL_FILES) $(call design_field,["bench"]["files"]) design.json tests/mutants/new_logic.py \
+	  scripts/check_report.py "$(shell verilator --version)"
+
+$(MUTANTS_NEW_LOGIC): $(STAMPS)/mutants_new_logic
+	@mkdir -p $(@D)
+	-$(PIN) $(PYTHON) tests/mutants/new_logic.py --jobs 3 > $@.part 2>&1; echo "exit $$?" >> $@.part
+	mv $@.part $@
+
+mutants-new-logic: $(MUTANTS_NEW_LOGIC)
+	@grep -E '^(ok|FAIL|note|[0-9]+ passed)' $<
+	@tail -1 $< | grep -qx "exit 0"
+.PHONY: mutants-new-logic
+
 # sign-off: the layout to GDS, the project's own checks on the final database
 # and netlist, each logged under build/checks, then every check of signoff.
 # A failed own check does not stop the others or signoff, but fails the target.
 # The worst paths are printed for the record and take no part in the verdict
 OWN_CHECKS := check-floorplan check-scan check-cells check-spares check-spares-removed check-spares-unlisted \
 	sim-scan sim-reset sim-bist check-views check-scan-power check-base-changed mask-list check-masks-moved \
-	compare-views check-views-moved
+	compare-views check-views-moved mutants-new-logic
 own_checks = for check in $(1); do \
 	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(FINAL).odb FLOORPLAN_ODB=$(FINAL).odb \
 	      FLOORPLAN_START=$(BASE_FLOW)/2_1_floorplan.odb SPARES_USED=$(ECO)/spares_used.tsv \
@@ -384,7 +405,7 @@ own_checks = for check in $(1); do \
 # the activity and the IR stage are prerequisites, so that make -j builds
 # them beside the flow
 signoff: $(FINAL).gds $(REPORTS)/7_final.png macro-views views $(REPORTS)/ir_7_final.txt \
-	  $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY) patch-timing
+	  $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY) patch-timing $(MUTANTS_NEW_LOGIC)
 	@mkdir -p build/checks
 	@rm -f build/checks/*.log
 	@$(call own_checks,$(OWN_CHECKS)) | tee build/checks/summary.txt

@@ -383,7 +383,8 @@ row is open until release 1.2's run, because that run has not been made.
        slot and what becomes of beats sent for it, that the chip must not
        send variants to a slot of IDCODE version 1 or 2, and that a core
        reset is the recovery after an op error
-     - the bench's ``reserved_ops`` run: each reserved bit alone and all
+     - the bench's release 1.2 cases, which end the ``errors`` run (and run
+       alone as ``reserved_ops``): each reserved bit alone and all
        eight, with START, an unknown opcode and tag 15, at a full op queue
        and back to back with a valid START, the dropped op's 64 beats on
        the next START's tag and on another, IDCODE through the TAP

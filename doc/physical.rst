@@ -375,6 +375,14 @@ IDCODE version              an AO21 and a NAND2 with an OA21 on the D inputs
                             capture condition
 ==========================  =================================================
 
+The reserved inputs reach the op queue under the decoded ops' 518 ps input
+delay, so their tree is placed for speed.  Each pair of neighbouring pins
+enters the buffer and the SLVT buffer of the island nearest to it, where
+the pair's NOR gate sits too, and every later gate takes the free island
+that keeps the wire from its inputs and on to the repeater shortest.  A
+first trial that picked islands by the midpoint of a gate's inputs alone
+zig-zagged between rows and missed setup by 54.5 ps.
+
 The two TAP nets are found by value: the script evaluates every net of the
 two registers' input cones over every pattern of their inputs, with the
 Liberty functions of the cells, and takes the pair whose AND equals the

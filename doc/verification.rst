@@ -122,7 +122,8 @@ errors        START with tag 15 and opcodes 0x0, 0x2 and 0xF are dropped and
               tag of the younger loading slot, are discarded and set the
               operand error flag.  Flags are read through MBIST_STATUS
               bits 2 and 3, stay set while traffic goes on, and clear at a
-              core reset.
+              core reset.  The run then continues with every case of
+              ``reserved_ops``.
 tap           IDCODE after the TAP reset without an IR scan and after one,
               BYPASS and five unused codes, MBIST_CTRL write and read-back,
               MBIST_STATUS at rest.  Scans that pause in Pause-DR and
@@ -165,7 +166,8 @@ reset_cross   A core reset at each cycle offset around the BIST request
               both resets together at each cycle offset around it.  Each
               reset alone and both together at each offset of the op error
               flag's crossing.
-reserved_ops  Ops with each of bits 11:4 set alone and with all eight set,
+reserved_ops  The cases of release 1.2, which also end the ``errors`` run.
+              Ops with each of bits 11:4 set alone and with all eight set,
               each as START, as an unknown opcode and as START with tag
               15, are dropped and set the op error flag.  They are sent
               at a full op queue and back to back with a valid START,
@@ -196,7 +198,6 @@ The runs and their plusargs are:
    +test=corners
    +test=config
    +test=errors
-   +test=reserved_ops
    +test=tap
    +test=reset_core
    +test=reset_tap
@@ -210,11 +211,39 @@ The runs and their plusargs are:
        +fault3_macro=u_param[1] +fault3_kind=cfid +fault3_value=1 +fault3_addr=112
        +fault3_bit=40 +fault3_aggr_addr=120
 
-The last entry is one line in ``design.json``.
+The last entry is one line in ``design.json``.  Sign-off takes twelve
+runs at most, so ``reserved_ops`` is not in the list.  Its cases run at
+the end of ``errors``, and ``+test=reserved_ops`` runs them alone for a
+quick check.
 
-The twelve runs of release 1.1 take about 9 s together in Verilator on
-the RTL, of which ``reset_cross`` takes 4 s and ``bist_fault`` 3 s.  The
-``reserved_ops`` run is new in release 1.2 and has not been run yet.
+The figures below come from the bench check of ``signoff run
+signoff/qrd.toml --only lock,design,bench,coverage,mutants`` on the RTL and
+bench of commit ``6a9a84f``, where every run passed, and for
+``reserved_ops`` from the unmutated build of the new-logic mutant check
+(see "Mutants").  Seconds are the CPU time that Verilator reports for the
+run.
+
+=================  ========  =======  =======
+Run                Matrices  Cycles   Seconds
+=================  ========  =======  =======
+workload           41        18,669   0.18
+backpressure       14        10,998   0.10
+corners            21        9,449    0.09
+config             17        9,859    0.09
+errors             82        135,093  1.12
+tap                16        51,813   0.45
+reset_core         17        29,376   0.28
+reset_tap          27        17,226   0.16
+reset_min, seed 1  14        20,931   0.18
+reset_min, seed 2  10        21,186   0.20
+reset_cross        17        469,089  4.06
+bist_fault         0         318,826  3.57
+reserved_ops       71        119,493  1.17
+=================  ========  =======  =======
+
+The twelve runs of ``design.json`` take 10.5 s together.  Matrices are
+those checked against the model.  A core reset flushed 79 more in
+``reset_core``, and 10 and 13 more in the two ``reset_min`` runs.
 
 Throughput and loop length
 --------------------------
@@ -539,9 +568,52 @@ shift activity file.
 Mutants
 -------
 
-The mutant check (``signoff run --only mutants``) caught 29 of the 30
-mutants drawn over all modules and every mutant drawn in control logic,
-against bars of 26 and 14.  The survivor inverts one bit of the reset
-value of the BIST sequencer's address index.  The index is loaded again
-when a run starts and is read only while the run issues, so that reset
-value is never seen at a port, and no test can catch the change.
+The mutant check (``signoff run --only mutants``) on the RTL and bench of
+commit ``6a9a84f`` caught 29 of the 30 mutants drawn over all modules and
+all 20 drawn in control logic, against bars of 26 and 14.  The survivor
+inverts one bit of the reset value of the BIST sequencer's address index.
+The index is loaded again when a run starts and is read only while the run
+issues, so that reset value is never seen at a port, and no test can catch
+the change.
+
+None of those 50 mutants lies in the logic that release 1.2 added, so
+``tests/mutants/new_logic.py`` places hand mutants there: on the OR of
+``op_code[11:4]`` and the AND on ``op_code[12]`` in ``qrd_op_queue.sv``,
+and on the two IDCODE bits that changed in ``qrd_tap.sv``.  The script
+holds the mutants as a table of file, original text, mutated text and
+description.  For each one it copies ``rtl/`` to
+``build/mutants/new_logic/``, replaces the text in the copy, builds the
+bench with Verilator as the bench check of sign-off does (``--binary
+--timing``, the files of ``design.json``, ``-O1``) and runs
+``reserved_ops`` and ``errors`` with ``+period_ns=0.941`` last.  A run
+fails when its last line is not ``BENCH PASS``, when it prints ``BENCH
+FAIL`` or an error, or when it runs past 60 s.  A mutant counts as caught
+only when both runs fail, because ``errors`` is the run of
+``design.json`` that carries the cases.  The unmutated copy is built and
+run first and must pass.  The script fails on a survivor, on a mutant that
+only one run catches, on a build that fails, and on an original text that
+is not found exactly once.  With three builds at a time, each on one CPU,
+it took 18 to 34 minutes in the runs recorded here.
+
+===================================  =========================================
+Mutant                               First failure in both runs
+===================================  =========================================
+OR stuck at 0                        ``opnd_ready`` high with no slot loading,
+                                     because an op with a reserved bit set
+                                     took a slot as a START
+each of the eight OR inputs dropped  as above, at the case of that bit
+AND on ``op_code[12]`` removed       as above
+AND on ``op_code[12]`` made an OR    as above, and ``errors`` fails earlier,
+                                     where opcode 0x0 now takes a slot
+OR stuck at 1                        watchdog, since every START is dropped
+inversion dropped at the AND         watchdog or STARTs outstanding, since
+                                     every START is dropped
+IDCODE bit 29 cleared (0x0000_D001)  IDCODE read 0000d001
+IDCODE bit 28 set (0x3000_D001)      IDCODE read 3000d001
+===================================  =========================================
+
+On the RTL and bench of commit ``6a9a84f`` every one of the 15 mutants
+was caught by both runs.  The check was seen to fail with
+``--equivalent``, which adds the OR written as ``op_code[11:4] != 8'h00``.
+That mutant changes no behaviour and survived both runs, so the script
+reported 15 of 16 caught and exited with status 1.

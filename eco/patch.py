@@ -45,23 +45,33 @@ used = []
 touched_nets = set()
 
 
-def take(kinds, near, function):
-    """The free spare of one of kinds in the island nearest to near."""
-    best = None
-    for island, cells in islands.items():
-        for kind in kinds:
-            inst = cells.get(kind)
-            if inst is None or any(entry[0] is inst for entry in used):
-                continue
-            key = (distance(island_centre[island], near), island, kinds.index(kind))
-            if best is None or key < best[0]:
-                best = (key, inst, island, kind)
-    if best is None:
-        sys.exit(f"patch: no free spare of kind {'/'.join(kinds)}")
-    _, inst, island, kind = best
+def free(island, kind):
+    inst = islands[island].get(kind)
+    return inst is not None and all(entry[0] is not inst for entry in used)
+
+
+def take_from(island, kind, function):
+    inst = islands[island][kind]
     used.append((inst, island, kind, function))
     inst.setDoNotTouch(False)
     return inst
+
+
+def take(kind, inputs, destination, function):
+    """The free spare of kind in the island that keeps the wire from its
+    inputs and on to the destination shortest, the nearer to its inputs
+    where islands tie within a micron."""
+    best = None
+    for island in islands:
+        if not free(island, kind):
+            continue
+        into = sum(distance(island_centre[island], point) for point in inputs)
+        key = (round(into + distance(island_centre[island], destination)), into, island)
+        if best is None or key < best[0]:
+            best = (key, island)
+    if best is None:
+        sys.exit(f"patch: no free spare of kind {kind}")
+    return take_from(best[1], kind, function)
 
 
 def connect(inst, pin, net):
@@ -116,44 +126,53 @@ patched = set()
 
 # reserved op bits: each port enters a spare buffer, the buffers meet in a
 # tree of NOR and NAND gates, and the AND of its output with op_code[12]
-# goes in after that port's existing buffer
-reserved = list(range(4, 12))
-buffered = {}
-for bit in reserved:
-    port = block.findBTerm(f"op_code[{bit}]")
-    box = port.getBBox()
-    pin = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
-    buffer = take(["buf", "buf_slvt"], pin, f"input buffer of op_code[{bit}]")
-    connect(buffer, "A", port.getNet())
-    buffered[bit] = (buffer, output(buffer, "Y", f"patch_op_code_{bit}"))
+# goes in after that port's existing buffer. The reserved inputs have the
+# op queue's setup at the far end, so each gate takes the island on the way
+# from its inputs to the repeater that feeds the queue
+port_buffer = single_load(block.findBTerm("op_code[12]").getNet()).getInst()
+opcode_net = net_of(port_buffer, "Y")
+next_load = single_load(opcode_net)
+destination = centre(next_load.getInst())
 
+
+def pin_centre(port):
+    box = port.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+# each pair of neighbouring pins enters the two buffers of the island
+# nearest to them, where the pair's NOR gate sits too
 level = []
 for first in range(4, 12, 2):
-    cells = [buffered[first][0], buffered[first + 1][0]]
-    gate = take(["nor2"], midpoint([centre(cell) for cell in cells]), f"op_code[{first}] nor op_code[{first + 1}]")
-    connect(gate, "A", buffered[first][1])
-    connect(gate, "B", buffered[first + 1][1])
+    ports = [block.findBTerm(f"op_code[{bit}]") for bit in (first, first + 1)]
+    pins = midpoint([pin_centre(port) for port in ports])
+    island = min((island for island in islands
+                  if all(free(island, kind) for kind in ("buf", "buf_slvt", "nor2"))),
+                 key=lambda island: (distance(island_centre[island], pins), island))
+    gate = take_from(island, "nor2", f"op_code[{first}] nor op_code[{first + 1}]")
+    for port, kind, pin in zip(ports, ("buf", "buf_slvt"), ("A", "B")):
+        buffer = take_from(island, kind, f"input buffer of {port.getName()}")
+        connect(buffer, "A", port.getNet())
+        connect(gate, pin, output(buffer, "Y", f"patch_{port.getName().replace('[', '_').rstrip(']')}"))
     level.append((gate, output(gate, "Y", f"patch_clear_{first}_{first + 1}")))
 
 pairs = []
 for index in (0, 2):
     (left, left_net), (right, right_net) = level[index], level[index + 1]
     low, high = 4 + 4 * (index // 2), 7 + 4 * (index // 2)
-    gate = take(["nand2"], midpoint([centre(left), centre(right)]), f"any of op_code[{high}:{low}]")
+    gate = take("nand2", [centre(left), centre(right)], destination, f"any of op_code[{high}:{low}]")
     connect(gate, "A", left_net)
     connect(gate, "B", right_net)
     pairs.append((gate, output(gate, "Y", f"patch_set_{low}_{high}")))
 
-port_buffer = single_load(block.findBTerm("op_code[12]").getNet()).getInst()
-opcode_net = net_of(port_buffer, "Y")
-next_load = single_load(opcode_net)
-clear = take(["nor2"], midpoint([centre(pairs[0][0]), centre(pairs[1][0])]), "none of op_code[11:4]")
+clear = take("nor2", [centre(gate) for gate, _ in pairs], destination, "none of op_code[11:4]")
 connect(clear, "A", pairs[0][1])
 connect(clear, "B", pairs[1][1])
 clear_net = output(clear, "Y", "patch_reserved_clear")
 
-# OA21 is (A1 | A2) & B, and A2 stays on the tie
-gate = take(["oa21"], centre(port_buffer), "op_code[12] and none of op_code[11:4]")
+# OA21 is (A1 | A2) & B, and A2 stays on the tie; op_code[12] itself has
+# slack, so only the reserved side counts
+gate = take("oa21", [centre(clear)], destination, "op_code[12] and none of op_code[11:4]")
 connect(gate, "A1", opcode_net)
 connect(gate, "B", clear_net)
 stored_net = output(gate, "Y", "patch_op_code_12")
@@ -212,7 +231,7 @@ condition = [block.findNet(first), block.findNet(second)]
 
 # bit 29 captures 1: AO21 is (A1 & A2) | B, with B the old next state
 flop = idcode_bits[29][0]
-gate = take(["ao21"], centre(flop), "IDCODE bit 29 set in capture")
+gate = take("ao21", [centre(flop)], centre(flop), "IDCODE bit 29 set in capture")
 connect(gate, "A1", condition[0])
 connect(gate, "A2", condition[1])
 connect(gate, "B", net_of(flop, "D"))
@@ -221,11 +240,11 @@ connect(flop, "D", output(gate, "Y", "patch_idcode_29"))
 # bit 28 captures 0: the NAND of the condition, ANDed by OA21 with the old
 # next state
 flop = idcode_bits[28][0]
-gate = take(["nand2"], centre(flop), "IDCODE capture condition, inverted")
+gate = take("nand2", [centre(flop)], centre(flop), "IDCODE capture condition, inverted")
 connect(gate, "A", condition[0])
 connect(gate, "B", condition[1])
 inverted = output(gate, "Y", "patch_idcode_capture_n")
-gate = take(["oa21"], centre(flop), "IDCODE bit 28 cleared in capture")
+gate = take("oa21", [centre(flop)], centre(flop), "IDCODE bit 28 cleared in capture")
 connect(gate, "A1", inverted)
 connect(gate, "B", net_of(flop, "D"))
 connect(flop, "D", output(gate, "Y", "patch_idcode_28"))
