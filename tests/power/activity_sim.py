@@ -239,7 +239,9 @@ def compare(expected_path, actual_path, names, cycles):
         fail(f"the netlist was sampled at {len(actual)} clk edges, the RTL at {len(expected)}")
     ports = transfers(names)
     inputs = set(resets) | {ready for _, ready, _ in ports.values()}
-    outputs = [name for name in names if name not in inputs]
+    # scan is stitched after placement, so a final netlist's scan_out carries
+    # the chains' last stages where the RTL ties it low
+    outputs = [name for name in names if name not in inputs and not name.startswith("scan_out")]
 
     asserted = set()
     compared = 0
