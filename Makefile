@@ -12,6 +12,7 @@ PIN := $(if $(CPUS),taskset -c $(CPUS))
 PYTHON ?= python3
 
 include flow/config.mk
+include flow/base.mk
 
 design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d$(1)))')
 RTL_FILES := $(call design_field,["files"])
@@ -359,8 +360,10 @@ check-scan-power: $(CHECK_ODB) $(MACRO_POWER_VIEWS) $(LIBS_TT) $(WORKLOAD_ACTIVI
 # netlist simulations: scan shift through every chain, four-state reset, BIST
 # with injected faults
 SIM_NETLIST ?= $(FINAL).v
-sim-scan: $(SIM_NETLIST)
-	$(PIN) tests/scan/scan_sim.py $(SIM_NETLIST)
+# the chains as stitching wrote them, in the base of a metal-only release
+SIM_CHAINS ?= $(BASE_FLOW)/reports/scan_chains.json
+sim-scan: $(SIM_NETLIST) $(SIM_CHAINS)
+	$(PIN) tests/scan/scan_sim.py $(SIM_NETLIST) $(SIM_CHAINS)
 
 sim-reset: $(SIM_NETLIST)
 	$(PIN) tests/reset/reset_sim.sh $(SIM_NETLIST)
@@ -470,6 +473,5 @@ release-pins: $(RELEASE_ODB)
 	RELEASE_NAME="the final database of release 1.0 (commit bb98fc9)" \
 	$(PIN) openroad -exit -no_init -threads 1 scripts/release_pins.tcl
 .PHONY: release-pins
-include flow/base.mk
 include eco/patch.mk
 include eco/views.mk

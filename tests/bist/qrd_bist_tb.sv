@@ -8,7 +8,7 @@ module qrd_bist_tb;
   localparam logic [3:0]  IR_MBIST_CTRL = 4'h8;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0]  IR_BYPASS = 4'hF;
-  localparam logic [31:0] IDCODE = 32'h1000_D001;
+  localparam logic [31:0] IDCODE = 32'h2000_D001;
   localparam logic [1:0]  ST_IDLE = 2'b00;
   localparam logic [1:0]  ST_WAITING = 2'b01;
   localparam logic [1:0]  ST_RUNNING = 2'b11;

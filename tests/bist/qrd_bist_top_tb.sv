@@ -5,7 +5,7 @@ module qrd_bist_top_tb;
   localparam logic [3:0]  IR_IDCODE = 4'h1;
   localparam logic [3:0]  IR_MBIST_CTRL = 4'h8;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'h9;
-  localparam logic [31:0] IDCODE = 32'h1000_D001;
+  localparam logic [31:0] IDCODE = 32'h2000_D001;
   localparam logic [1:0]  ST_DONE = 2'b10;
   localparam int          BIST_LIMIT = 3000;
 
