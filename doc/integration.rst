@@ -407,7 +407,10 @@ compares each with release 1.2's and writes one line a file to
 ``build/views/compare_release_1.1.txt``.  It fails when any differs.  The
 pin-order scripts may differ only in their first line, which names the
 database that they were written from, and the cells that the change used
-are listed apart.  The comparison has not yet been run on release 1.2.
+are listed apart.  In the rehearsal of release 1.2 on release 1.1's own
+final database (``runs/patch-trial.rst``) every file was equal, and 785 of
+the 804 spare rows were unused and equal.  It has not yet run in a release
+run of release 1.2.
 
 Changed masks
 ^^^^^^^^^^^^^
@@ -415,12 +418,26 @@ Changed masks
 The list of changed masks comes from ``make mask-list``, which compares
 the GDS of releases 1.1 and 1.2 layer by layer
 (``scripts/compare_masks.py``) and fails on a change outside metal and via
-up to M7 or in the placed cells.  This list is not yet made, so the
-table below holds no figures.  It is filled from the release run, and the
-run is named with it.
+up to M7 or in the placed cells.  In the rehearsal of release 1.2
+(``runs/patch-trial.rst``) the placed cells, fill and taps and every layer
+below M1 and above M7 were unchanged, and these 13 masks changed.  The
+release run of release 1.2 has not been made, and its list replaces this
+one.
 
-============  ======  ============  ============  ==============  ======
-GDS layer     Name    Shapes (1.1)  Shapes (1.2)  XOR area (um2)  Status
-============  ======  ============  ============  ==============  ======
-not yet made
-============  ======  ============  ============  ==============  ======
+==========  ====  ============  ============  ==============
+GDS layer   Mask  Shapes (1.1)  Shapes (1.2)  XOR area (um2)
+==========  ====  ============  ============  ==============
+19/0        M1       1,216,811     1,216,830           0.050
+20/0        M2       1,116,313     1,116,622           2.740
+21/0        V1       2,303,107     2,303,126           0.041
+25/0        V2         483,641       483,832           0.140
+30/0        M3         876,738       877,223           3.755
+35/0        V3         125,107       125,234           0.080
+40/0        M4         215,948       216,173           3.357
+45/0        V4          58,121        58,134           0.016
+50/0        M5          65,635        65,672           0.311
+55/0        V5          14,410        14,420           0.011
+60/0        M6          16,772        16,792           2.668
+65/0        V6          42,428        42,430           0.002
+70/0        M7           4,120         4,123           1.192
+==========  ====  ============  ============  ==============

@@ -431,8 +431,8 @@ the test clock mux is a plain AND-OR gate that would pass a glitch into the
 TCK branch.  ``scan_en`` changes within its budget like any scan input.  No reset is needed before a scan load, because
 the chains reach every flop except the four of the reset synchronizers,
 which the bypass keeps from driving anything in test mode.  In shift, as
-many ``clk`` cycles as the longest chain has stages (672 on the closing run's
-database) load and unload every chain, and a shorter chain takes as many
+many ``clk`` cycles as the longest chain has stages (677 from release 1.1
+on, 672 in release 1.0) load and unload every chain, and a shorter chain takes as many
 leading filler bits as it has fewer stages, the TDO chain counting one stage
 fewer than it has flops.  In capture, ``rst_n`` and
 ``tap_trst_n`` act on the core and the TAP at the capturing edge, since
