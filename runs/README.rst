@@ -234,15 +234,27 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 0 routed, 0 judged by the deck
      - 77,288
      - 10,367
+   * - release 1.2 rehearsal (patch on release 1.1's own database)
+     - ``de96d58``
+     - patched GDS and signoff: FAIL on routing and DRC (10 corner spacings at patched nets)
+     - +14.9 (func, SS); +48.5 through the patch
+     - 0
+     - +4.8 (every mode, SS); +5.8 (FF); +50.9 through the patch (FF)
+     - 0
+     - 10 corner spacings (routing check), 2 judged by the deck
+     - 77,288, none added or moved
+     - 10,367
 
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
 ``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``,
 ``release-1.0.rst``, ``grt-repair.rst``, ``shift-timing.rst``,
-``ir-activity.rst``, ``ir-split.rst`` and ``release-1.1.rst``;
+``ir-activity.rst``, ``ir-split.rst``, ``release-1.1.rst`` and
+``patch-trial.rst``;
 ``release.png``, ``release-1.0.png`` and ``release-1.1.png`` are the final
 layouts (the closing run's layout is the same as release 1.0's), and
-``eco-trial-routed.png`` is the layout of the routed ECO trial.  ``signoff.csv``
+``eco-trial-routed.png`` is the layout of the routed ECO trial and
+``patch-trial.png`` that of the release 1.2 rehearsal with its patched nets.  ``signoff.csv``
 holds the main figures of release 1.1's ``make signoff`` as ``signoff run
 --record`` wrote them, and sign-off's record check compares later runs
 with it.

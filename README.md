@@ -20,25 +20,38 @@ edge.
 
 ## Targets and results
 
-**Release 1.1 is commit `cb1d657`.**  One `make -j4 signoff THREADS=8`
-from a clean checkout of that commit, into an empty build folder, ran to
-GDS, the hand-off views and the project's own checks, and ended in
-**SIGNOFF PASS**: `signoff run signoff/qrd.toml --record` passes 29
-checks in all five modes at SS, TT and FF, with 5 not applicable (antenna, rebuilt, levels, faults, record), and
-every own check passed (record `runs/release-1.1.rst`, `runs/signoff.csv`).
-The figures below come from that run.  Release 1.1 is release 1.0's RTL,
-synthesized to the same netlist, with 67 islands of spare cells for
-metal-only changes (804 cells) on release 1.0's outline, pins and bump
-position, and with the flow's open items of release 1.0 closed.
+**Release 1.1 is commit `cb1d657`, the latest release signed off.**  One
+`make -j4 signoff THREADS=8` from a clean checkout of that commit, into an
+empty build folder, ran to GDS, the hand-off views and the project's own
+checks, and ended in **SIGNOFF PASS**: `signoff run signoff/qrd.toml
+--record` passes 29 checks in all five modes at SS, TT and FF, with 5 not
+applicable (antenna, rebuilt, levels, faults, record), and every own check
+passed (record `runs/release-1.1.rst`).  The table below comes from that
+run.  Release 1.1 is release 1.0's RTL, synthesized to the same netlist,
+with 67 islands of spare cells for metal-only changes (804 cells) on
+release 1.0's outline, pins and bump position.
 
-Commits after release 1.1 change no RTL and no database of the release:
-`d9597b5` moves the IR stage's setup into `flow/ir_setup.tcl` (its output
-on release 1.0's placed database is byte for byte the same), `9bfb281`
-adds `make ir-split`, `543a11c` frames the spare islands in the layout
-picture, and the rest are documents and `runs/`.
+**Release 1.2 is prepared on `main` and has not been released.**  It drops
+ops with any of the reserved bits 11:4 set and reads IDCODE version 2
+(0x2000_D001), made with 19 spare cells and new wiring on release 1.1's
+base layers.  Its RTL, bench, model, specification and flow have landed;
+its release run (one `make signoff` from a clean checkout, release 1.1's
+base rebuilt from `cb1d657` included, about five hours) has not been made.
+A rehearsal of that run on release 1.1's own final database is recorded in
+`runs/patch-trial.rst`.  There the committed flow found the six changed
+registers, used 19 spare cells with no cell added, removed, resized or
+moved, routed 38 nets on M2 to M7 with every other net held, and gave
++48.5 ps of setup (SS) and +50.9 ps of hold (FF) through the patch, with
+release 1.1's margins elsewhere unchanged.  Every own check passed, and
+`signoff` passed 28 checks, equiv against the new netlist and
+`[frozen]` with base_layers included, but failed routing and drc on 10
+corner spacings between patched nets and held neighbours, which the router
+did not see.  That must be mended before the release run (open items
+below).
 
 **Release 1.0 is commit `bb98fc9`** (`runs/release-1.0.rst`), without
-spare cells.  Both are rebuilt as described under "Building and testing".
+spare cells.  Releases 1.0 and 1.1 are rebuilt as described under "Building and
+testing".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -121,39 +134,64 @@ Closed:
   each one `make signoff` from an empty build folder, SIGNOFF PASS, with
   its record, views and own checks (`runs/release-1.0.rst`,
   `runs/release-1.1.rst`).
-- A `[frozen]` table in the sign-off configuration that holds later
-  releases to release 1.0's outline, pins and pin order
-  (`signoff/release-1.0-pins.def`, `doc/integration.rst`), and a list of
+- Release 1.2's change, specified before the RTL (`doc/interface.rst`,
+  Decoded ops and Ordering where requests meet; `doc/specification.rst`,
+  Changes in release 1.2), in the model, the RTL and the bench.  The
+  bench's new cases fail on release 1.1's RTL and pass on release 1.2's,
+  with coverage and signoff's mutants as before, and 15 hand mutants of the
+  new logic are all caught (`make mutants-new-logic`).
+- The metal-only flow of release 1.2 (`doc/physical.rst`, Metal-only
+  change): release 1.1's base rebuilt from its own commit and stopped on a
+  checksum difference (`flow/base.mk`), the changed points from an
+  equivalence run, the patch on spare cells found by query
+  (`eco/patch.py`), the patched nets routed with every other net held
+  (`eco/route.py`, `eco/splice.py`), the patched paths' slack (`make
+  patch-timing`), the spare check with the patch's list of used cells, the
+  mask list (`make mask-list`) and the comparison of the hand-off views
+  with release 1.1's (`make compare-views`), each own check seen to fail
+  once on a bad input.
+- Release 1.1's loose ends: the hold loss of `scan_in[4]` after the ECO
+  traced (`runs/release-1.1.rst`), one definition of the spare names, one
+  module for the check scripts' report lines, the workload replay compared
+  with the RTL at every clock edge, and the Liberty views no longer written
+  twice.
+- A `[frozen]` table in the sign-off configuration that holds release 1.2
+  to release 1.1's base layers, pins, pin order and outline, and a list of
   the worst paths of every mode for the release record (`make
   worst-paths`).
 - The project's own checks, each seen to fail once on a bad input, run in
   `make signoff`: floorplan, chains, cells, spares (also on a copy without
-  one island, where it must fail), scan-shift power, the written SDC read
-  back, the timing models' arcs, the pin orders against the LEF, and the
-  scan shift, four-state reset and BIST netlist simulations.
+  one island and with one used cell left off the patch's list, where it
+  must fail), scan-shift power, the written SDC read back, the timing
+  models' arcs, the pin orders against the LEF, the scan shift, four-state
+  reset and BIST netlist simulations, the base checksum stop, the mask list
+  and the view comparison.
 
 Open (each stands in `signoff/pending` with its figure and cause, or is
 the next release's):
 
+- Release 1.2's release run, so review rows E3 to E5 and F1 to F5 stay
+  open (`doc/design_review.rst`).  Before it, the patch's routing must
+  keep corner spacing to the held nets: in the rehearsal the held nets
+  were special nets in the router's scratch database, and the router does
+  not hold its corners to those (10 corner spacings in signoff's routing
+  check, 2 found by the deck).
 - The placed size is 77,288 cells against the requirements' 48,000
   instances: the parameter unit and the lane are about twice their planned
   size, so the specification corrects the plan to about 76,000 placed cells
   (`runs/synth-trial.rst`).
-- One mutant survives (a reset value of the BIST address index,
-  unobservable at the ports).
+- One mutant of signoff's draw survives (a reset value of the BIST address
+  index, unobservable at the ports).  None of signoff's draw lands on
+  release 1.2's new logic, which the hand mutants cover instead.
 - The register-file macros have only a typical timing view and no layout:
   paths through them are estimates and their GDS cells are empty.
-- Release 1.2, the functional change in metal alone on release 1.1's base
-  layers, has not been made, so review rows E3 to E5 stay open.
 - Known weaknesses: an OpenROAD timing session that read an ECO database's
   SPEF for both corners at once crashed with signal 11, cause not found
-  (`runs/eco-trial.rst`; the flow has no such session after the ECO).
-  The workload netlist that feeds the activity is
-  replayed from the RTL run's inputs and its outputs are not compared with
-  the RTL's (`runs/ir-activity.rst`).  Why the hold of `scan_in[4]` into
-  the head of chain 4 fell to +4.8 ps at SS after the ECO was not traced
-  (`runs/release-1.1.rst`).  The ok/FAIL scaffolding of the check scripts
-  is repeated in five of them.
+  (`runs/eco-trial.rst`; the flow has no such session).  With
+  `op_code[11:4]` held low in capture, as `doc/test.rst` asks, the chip's
+  scan patterns cannot test the faults of the reserved-bit gates that need
+  a high bit.  The release 1.1 ECO stage does not time its own result after
+  its route.
 
 ## Layout of the repository
 
@@ -165,8 +203,9 @@ the next release's):
 | `tb/`, `tests/` | the self-checking testbench, generated cases, unit and BIST benches, and the scan, reset and BIST netlist simulations |
 | `sim/` | behavioural models of the register-file macros and of the kit cells instantiated in the RTL, and the cell-model builder |
 | `constraints/` | SDC by mode (func, bist, tap, shift, capture), the shared port constraints, the flow's and the views' |
-| `flow/` | the Yosys and OpenROAD stages, scan swap and stitching, clock-tree balancing, routing, GDS and the hand-off views |
-| `scripts/` | the floorplan, scan-chain, cell and scan-power checks |
+| `flow/` | the Yosys and OpenROAD stages, scan swap and stitching, clock-tree balancing, routing, GDS and the hand-off views, and the rebuild of release 1.1's base (`base.mk`) |
+| `eco/` | release 1.2's metal-only change: changed points, the spare-cell patch, the held routing and splice, the patched paths' timing, and release 1.1's checksums |
+| `scripts/` | the floorplan, scan-chain, cell, spare and scan-power checks, the mask and view comparisons, and their shared report lines |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
@@ -181,7 +220,10 @@ every stage writes; it may be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the lock, design, bench, coverage and mutant checks of `signoff`, the model tests, the flow through placement with its timing reports and picture, the floorplan, scan-chain, cell and spare checks (the spare check also on a copy without one island, where it must fail), and `signoff run --early` on the placed database |
-| `make signoff` | the flow from synthesis to GDS, the layout picture and hand-off views, the project's own checks (floorplan, chains, cells, spares, scan-shift power, scan shift, four-state reset and BIST netlist simulations, views, logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, and last the worst paths (`make worst-paths`), which take no part in the verdict |
+| `make signoff` | release 1.2: release 1.1's base rebuilt from `cb1d657` and checked against its checksums, the new RTL synthesized, the changed points, the patch, its routing and GDS, the layout picture with the patched nets, the hand-off views, the activity, the IR stage and the patched paths' slack; then the project's own checks (logged in `build/checks/`), `signoff run signoff/qrd.toml --record`, and last the worst paths (`make worst-paths`), which take no part in the verdict |
+| `make base` | release 1.1's final database in `build/base/tree/build/flow/`, built by that commit's own flow at 8 threads; the build stops when its netlist or DEF differs from `eco/release-1.1.sha256` (`make check-base-changed` shows the stop on a changed DEF) |
+| `make patch`, `make patch-timing` | the patched release in `build/eco/7_final.*`, and the worst setup (SS) and hold (FF) through each patched net in every mode (`build/eco/patch_timing.tsv`) |
+| `make mask-list`, `make compare-views` | the mask layers that differ between the base's GDS and release 1.2's (`build/eco/mask_list.csv`), and the LEF, pins, chain tables and unused spares against release 1.1's own views (`build/views/compare_release_1.1.txt`) |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to one stage; each stage saves its own database under `build/flow/` |
 | `make activity` | the switching activity for power as SAIF files in `build/flow/activity/`: the bench's workload run on the synthesized netlist and a random scan shift on the final one, each in Verilator (`doc/physical.rst`, Switching activity) |
 | `make ir-split` | the static drop of each rail at its worst pin split by layer group, on the final database or on `IR_SPLIT_ODB` (`build/flow/reports/ir_split_6_final.txt`, `doc/physical.rst`, Where the drop was) |
@@ -199,6 +241,10 @@ from a fresh clone with its build folder linked to an empty folder, at
     git checkout cb1d657
     ln -sfn /path/to/empty/folder build
     make -j4 signoff THREADS=8
+
+Release 1.2 is built the same way from its own commit; its `make signoff`
+takes release 1.1's tree from the repository's history by itself, so the
+clone must hold that history.
 
 A stage is redone when the content of its inputs changes.  `make -j4
 signoff THREADS=8` took 4 h 35 min for release 1.1: 1 h 21 min in
