@@ -33,13 +33,15 @@ $(ECO)/7_1_patch.odb: $(STAMPS)/patch $(LIBS_SS)
 $(ECO)/spares_used.tsv $(ECO)/patched_nets.txt $(ECO)/7_1_patch.def: $(ECO)/7_1_patch.odb ;
 
 # the patched nets routed in a scratch database where every other net is
-# held, then their wires copied into the patched database
+# held, then their wires copied into the patched database; the router's
+# thread count is pinned, since its result depends on it
+PATCH_THREADS := 8
 $(STAMPS)/patch_route: $(ECO)/7_1_patch.odb FORCE
 	@flow/stamp.sh $@ $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt eco/route.py eco/splice.py eco/wires.py \
-	  "$(OPENROAD_VERSION)" "$(LEF_FILES)" THREADS=$(THREADS) $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	  "$(OPENROAD_VERSION)" "$(LEF_FILES)" THREADS=$(PATCH_THREADS) $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(ECO)/7_2_route.odb: $(STAMPS)/patch_route
-	$(PIN) openroad -python -exit eco/route.py $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt $(ECO)/7_2_scratch.odb \
+	THREADS=$(PATCH_THREADS) $(PIN) openroad -python -exit eco/route.py $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt $(ECO)/7_2_scratch.odb \
 	  > $(LOGS)/7_2_route.log 2>&1 || { tail $(LOGS)/7_2_route.log; exit 1; }
 	grep "^route:\|DRT-0199" $(LOGS)/7_2_route.log | tail -4
 	$(PIN) openroad -python -exit eco/splice.py $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt $(ECO)/7_2_scratch.odb $@ \

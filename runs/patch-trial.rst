@@ -12,7 +12,7 @@ paths' timing and the hand mutants.  The make stopped twice on faults that
 it found (below), so the activity, the IR stage, the own checks and
 ``signoff run`` were then started by hand with the same settings.  This is
 not a release run: the base was not rebuilt, the steps did not all come
-from one make, and the patch was routed at 4 threads.
+from one make, and the patch was routed on one thread.
 
 Changed points
 --------------
@@ -81,7 +81,9 @@ Routing
 ``eco/route.py`` held 77,306 nets as special wires and routed the 38
 patched nets on M2 to M7.  The detailed route ended with 0 violations
 of its own after four iterations (93, 4, 1 and 1 before), in about 8
-minutes at 4 threads.  ``eco/splice.py`` copied
+minutes.  It ran on one thread, because make passed no thread count to the
+script; the count is now pinned at 8 (``PATCH_THREADS``), since the
+router's result depends on it.  ``eco/splice.py`` copied
 the 38 wires into the patched database and compared each copy with its
 source step by step.
 
