@@ -494,7 +494,14 @@ E1      release 1.1: the chain check passes 26 of 26 with the 67 spare
 E2      release 1.1: the spare check passes 19 of 19, farthest functional
         cell 22.8 um from an island, and fails every kind (31.2 um) with
         the corner island removed
-E3-E5   open until release 1.2's run: the metal-only change has not been
-        made
-F1-F5   open until release 1.2's run, which has not been made
+E3-E5   open until release 1.2's run.  In the rehearsal on release 1.1's
+        own database (``runs/patch-trial.rst``) [frozen] with base_layers,
+        slack, electrical and equiv passed, and routing and drc failed on
+        10 corner spacings at patched nets.  A rebuild of the base from
+        ``cb1d657`` equalled the recorded checksums, and the stop failed
+        on a changed DEF
+F1-F5   open until release 1.2's run.  In the rehearsal the bench cases,
+        electrical (port buffers), the spare check with the used list and
+        without one used cell, and the arc check passed; the base was the
+        release run's folder
 ======  ==================================================================

@@ -226,7 +226,18 @@ What was not done
 -----------------
 
 The base was release 1.1's own build folder, not a rebuild, so the
-checksum stop saw the release run's files.  A rebuild of the base from
-``cb1d657`` ran beside the rehearsal (BASE_TRIAL).  Release 1.2's release
-run, one ``make signoff`` from a clean checkout with the base rebuilt, has
-not been made.
+checksum stop saw the release run's files.  A rebuild of the base ran
+beside the rehearsal, ``make base CPUS=7-14`` in a fresh clone of
+``main``.  Its detailed route was stopped once, when the process that had
+started it ended, and ``make base`` resumed it from the saved stages.  It
+ended equal to release 1.1, about 3 h 12 min of running between 04:33 and
+09:15:
+
+::
+
+   base check: 6_final.v equals release 1.1
+   base check: 6_final.def equals release 1.1
+
+Every stage database up to the global route was also byte-equal to the
+release run's.  Release 1.2's release run, one ``make signoff`` from a
+clean checkout with the base rebuilt, has not been made.
