@@ -43,29 +43,29 @@ The patch
 ``eco/patch.py`` used 19 spare cells in six islands and gave 38 nets new
 wiring, of which 19 are new nets:
 
-=================  ======  ====  ============================================
-Cell               Island  Kind  Function
-=================  ======  ====  ============================================
-spare_38_buf       38      buf   input buffer of op_code[4]
-spare_38_buf_slvt  38      buf   input buffer of op_code[5] (SLVT)
-spare_38_nor2      38      nor2  op_code[4] nor op_code[5]
-spare_39_buf       39      buf   input buffer of op_code[6]
-spare_39_buf_slvt  39      buf   input buffer of op_code[7] (SLVT)
-spare_39_nor2      39      nor2  op_code[6] nor op_code[7]
-spare_25_buf       25      buf   input buffer of op_code[8]
-spare_25_buf_slvt  25      buf   input buffer of op_code[9] (SLVT)
-spare_25_nor2      25      nor2  op_code[8] nor op_code[9]
-spare_47_buf       47      buf   input buffer of op_code[10]
-spare_47_buf_slvt  47      buf   input buffer of op_code[11] (SLVT)
-spare_47_nor2      47      nor2  op_code[10] nor op_code[11]
-spare_39_nand2     39      nand2 any of op_code[7:4]
-spare_25_nand2     25      nand2 any of op_code[11:8]
-spare_26_nor2      26      nor2  none of op_code[11:4]
-spare_26_oa21      26      oa21  op_code[12] and none of op_code[11:4]
-spare_33_ao21      33      ao21  IDCODE bit 29 set in capture
-spare_33_nand2     33      nand2 IDCODE capture condition, inverted
-spare_33_oa21      33      oa21  IDCODE bit 28 cleared in capture
-=================  ======  ====  ============================================
+=================  ======  ========  ========================================
+Cell               Island  Kind      Function
+=================  ======  ========  ========================================
+spare_38_nor2      38      nor2      op_code[4] nor op_code[5]
+spare_38_buf       38      buf       input buffer of op_code[4]
+spare_38_buf_slvt  38      buf_slvt  input buffer of op_code[5]
+spare_39_nor2      39      nor2      op_code[6] nor op_code[7]
+spare_39_buf       39      buf       input buffer of op_code[6]
+spare_39_buf_slvt  39      buf_slvt  input buffer of op_code[7]
+spare_25_nor2      25      nor2      op_code[8] nor op_code[9]
+spare_25_buf       25      buf       input buffer of op_code[8]
+spare_25_buf_slvt  25      buf_slvt  input buffer of op_code[9]
+spare_47_nor2      47      nor2      op_code[10] nor op_code[11]
+spare_47_buf       47      buf       input buffer of op_code[10]
+spare_47_buf_slvt  47      buf_slvt  input buffer of op_code[11]
+spare_39_nand2     39      nand2     any of op_code[7:4]
+spare_25_nand2     25      nand2     any of op_code[11:8]
+spare_26_nor2      26      nor2      none of op_code[11:4]
+spare_26_oa21      26      oa21      op_code[12] and none of op_code[11:4]
+spare_33_ao21      33      ao21      IDCODE bit 29 set in capture
+spare_33_nand2     33      nand2     IDCODE capture condition, inverted
+spare_33_oa21      33      oa21      IDCODE bit 28 cleared in capture
+=================  ======  ========  ========================================
 
 The OA21 sits between ``input464``, the port buffer of ``op_code[12]``,
 and ``wire1096``, the repeater that feeds the four entries.  The IDCODE
@@ -182,7 +182,10 @@ and the held nets were special nets in the scratch database.  The fix to
 try is to leave the held nets as ordinary routing in the scratch database,
 so that the router's checks see them as its own, and stop it after the
 passes in which it does not touch routed nets (``-droute_end_iter 3``),
-failing if any held net changed.  It has not been run.
+failing if any held net changed.  A trial of it on this patch had
+reported 114 violations after its first pass, with the held nets now
+visible to the router's checks, and had not ended when this record was
+written; it is not judged.
 
 Every own check passed: floorplan (23), chains (26), cells (4), spares with
 the patch's list (20), the spare check without an island and with one used

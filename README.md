@@ -175,7 +175,7 @@ the next release's):
   keep corner spacing to the held nets: in the rehearsal the held nets
   were special nets in the router's scratch database, and the router does
   not hold its corners to those (10 corner spacings in signoff's routing
-  check, 2 found by the deck).
+  check, 2 found by the deck; `patch_spacing` in `signoff/pending`).
 - The placed size is 77,288 cells against the requirements' 48,000
   instances: the parameter unit and the lane are about twice their planned
   size, so the specification corrects the plan to about 76,000 placed cells
