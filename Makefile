@@ -465,11 +465,12 @@ worst-paths: $(REPORTS)/worst_paths.tsv
 	@column -t -s "$$(printf '\t')" $<
 .PHONY: worst-paths
 
-# release 1.0's die, rows, macros and signal pins, which the frozen check of
-# later releases compares with; written from that release's final database
+# a release's die, rows, macros and signal pins, written from its final
+# database (release 1.1's frozen check compared with release 1.0's)
 RELEASE_ODB ?= $(BUILD)/6_final.odb
 release-pins: $(RELEASE_ODB)
-	RELEASE_ODB=$(RELEASE_ODB) PINS_DEF=signoff/release-1.0-pins.def \
+	@mkdir -p $(BUILD)
+	RELEASE_ODB=$(RELEASE_ODB) PINS_DEF=$(BUILD)/release-1.0-pins.def \
 	RELEASE_NAME="the final database of release 1.0 (commit bb98fc9)" \
 	$(PIN) openroad -exit -no_init -threads 1 scripts/release_pins.tcl
 .PHONY: release-pins

@@ -350,10 +350,11 @@ chip sees of the block: the outline, the signal pins with their edge,
 layer, order and place, the bump position and the views' names stay those
 of release 1.0.
 
-``signoff/release-1.0-pins.def`` holds release 1.0's die, rows, macros and
-signal pins, written from its final database by ``scripts/release_pins.tcl``
-(``make release-pins RELEASE_ODB=...``).  In release 1.1 the sign-off
-configuration's ``[frozen]`` table compared the final database with it,
+``make release-pins RELEASE_ODB=...`` writes release 1.0's die, rows,
+macros and signal pins from its final database (``scripts/release_pins.tcl``,
+into ``build/release-1.0-pins.def``).  In release 1.1 the sign-off
+configuration's ``[frozen]`` table compared the final database with that
+file, committed then as ``signoff/release-1.0-pins.def``,
 keeping ``pins``, ``pin_order`` and ``outline`` (die and core).  Because
 the file holds no standard cells, the check's figures of added cells and
 rerouted nets counted the whole design, and only its three items were

@@ -229,7 +229,7 @@ every stage writes; it may be a link to a cache folder.
 | `make ir-split` | the static drop of each rail at its worst pin split by layer group, on the final database or on `IR_SPLIT_ODB` (`build/flow/reports/ir_split_6_final.txt`, `doc/physical.rst`, Where the drop was) |
 | `make views` | LEF, Liberty of func, shift and capture at SS and FF, netlist, SPEF, a standalone SDC by mode, pin orders for both neighbours and the chip, the scan chain tables and the spare table in `build/views/` |
 | `make worst-paths` | the three worst setup paths at SS in func, bist and tap and the three worst hold paths at FF in every mode, from the final database and its SPEF, each with its startpoint, endpoint, slack and stages (`build/flow/reports/worst_paths.tsv`); `make signoff` prints it |
-| `make release-pins RELEASE_ODB=...` | rewrites `signoff/release-1.0-pins.def`, the die, rows, macros and signal pins of release 1.0's final database, which the sign-off frozen check holds later releases to |
+| `make release-pins RELEASE_ODB=...` | writes `build/release-1.0-pins.def`, the die, rows, macros and signal pins of release 1.0's final database, which release 1.1's frozen check compared with (release 1.2's compares with the rebuilt base) |
 | `make check-views` | the written SDC read back beside the views alone, the timing models' arcs (`make check-liberty`), and the pin orders against the LEF |
 | `python3 -m pytest -q model` | the reference model's tests |
 | `tests/unit/run.sh`, `tests/bist/run.sh` | unit benches of the arithmetic and of the BIST and TAP |
