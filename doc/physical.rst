@@ -392,11 +392,23 @@ way, and stops unless the new logic reaches exactly the changed points.
 Spare cells and tie nets that it uses lose dont_touch only while they are
 rewired.
 
-The patched nets are routed in a scratch database read from the patched
-DEF, in which every other routed net is made a special net with its shapes
-as special wires, so that the router can neither move nor reroute them
-(``eco/route.py``).  Their wires alone are then copied into the patched
-database (``eco/splice.py``), on M2 to M7.  No cell is added, moved,
+The patched nets are routed in a scratch database read from a run-time
+copy of the patched DEF in which every other net's wiring is FIXED
+(``eco/route.py``).  The router reads such a net as fixed, so it neither
+rips up nor reroutes it, while its wires stay ordinary net shapes whose
+corners the router's rule checks see.  The release 1.2 rehearsal had held
+the other nets as special nets instead, whose shapes the router does not
+hold its corners to: it reported no violation and left 10 corner spacings
+on M2 and M3 (``runs/patch-trial.rst``).  The patched nets' wires alone
+are then copied into the patched database (``eco/splice.py``), on M2 to
+M7, which stops unless every other net's wires in the scratch database are
+equal to the patched database's.  Last the router's rule check
+(``drt::check_drc``) runs in windows around the patched nets of the
+spliced database, three times with windows of different margins, since a
+violation across a check tile's edge can go unseen in one pass
+(``eco/drc_check.py``); the stage stops on any violation between a patched
+net and another net.  On the rehearsal's database that check found the
+same 10 corner spacings as sign-off's routing check.  No cell is added, moved,
 resized or swapped, and no later stage places, buffers, fills or repairs.
 ``[frozen]`` in the sign-off configuration keeps the base layers, pins, pin
 order and outline against the rebuilt base, and ``make mask-list`` lists

@@ -32,21 +32,37 @@ $(ECO)/7_1_patch.odb: $(STAMPS)/patch $(LIBS_SS)
 
 $(ECO)/spares_used.tsv $(ECO)/patched_nets.txt $(ECO)/7_1_patch.def: $(ECO)/7_1_patch.odb ;
 
-# the patched nets routed in a scratch database where every other net is
-# held, then their wires copied into the patched database; the router's
-# thread count is pinned, since its result depends on it
+# the patched nets routed in a scratch database where every other net's
+# wiring is fixed, then their wires copied into the patched database, which
+# must keep every other net's wires as they were; last the router's rule
+# check around the patched nets of the spliced database, which must find no
+# violation between a patched net and another; the router's thread count is
+# pinned, since its result depends on it
 PATCH_THREADS := 8
 $(STAMPS)/patch_route: $(ECO)/7_1_patch.odb FORCE
 	@flow/stamp.sh $@ $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt eco/route.py eco/splice.py eco/wires.py \
-	  "$(OPENROAD_VERSION)" "$(LEF_FILES)" THREADS=$(PATCH_THREADS) $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	  eco/drc_check.py "$(OPENROAD_VERSION)" "$(LEF_FILES)" THREADS=$(PATCH_THREADS) \
+	  $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(ECO)/7_2_route.odb: $(STAMPS)/patch_route
-	THREADS=$(PATCH_THREADS) $(PIN) openroad -python -exit eco/route.py $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt $(ECO)/7_2_scratch.odb \
-	  > $(LOGS)/7_2_route.log 2>&1 || { tail $(LOGS)/7_2_route.log; exit 1; }
+	rm -f $@ $(ECO)/route_drc.rpt
+	THREADS=$(PATCH_THREADS) $(PIN) openroad -python -exit eco/route.py $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt \
+	  $(ECO)/7_2_scratch.odb $(ECO)/route_drc.rpt > $(LOGS)/7_2_route.log 2>&1 || { tail $(LOGS)/7_2_route.log; exit 1; }
 	grep "^route:\|DRT-0199" $(LOGS)/7_2_route.log | tail -4
-	$(PIN) openroad -python -exit eco/splice.py $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt $(ECO)/7_2_scratch.odb $@ \
-	  > $(LOGS)/7_2_splice.log 2>&1 || { tail $(LOGS)/7_2_splice.log; exit 1; }
+	@grep "DRT-0199" $(LOGS)/7_2_route.log | tail -1 | grep -q "Number of violations = 0\.$$" || \
+	  { echo "the router did not end with 0 violations: $(ECO)/route_drc.rpt"; exit 1; }
+	$(PIN) openroad -python -exit eco/splice.py $(ECO)/7_1_patch.odb $(ECO)/patched_nets.txt $(ECO)/7_2_scratch.odb \
+	  $(ECO)/7_2_splice.odb > $(LOGS)/7_2_splice.log 2>&1 || { tail $(LOGS)/7_2_splice.log; exit 1; }
 	grep "^splice:" $(LOGS)/7_2_splice.log
+	THREADS=$(PATCH_THREADS) $(PIN) openroad -python -exit eco/drc_check.py $(ECO)/7_2_splice.odb $(ECO)/patched_nets.txt \
+	  $(ECO)/route_check $(ECO)/route_violations.txt > $(LOGS)/7_2_check.log 2>&1 || { tail $(LOGS)/7_2_check.log; exit 1; }
+	grep "^drc_check:" $(LOGS)/7_2_check.log
+	@if [ "$$(grep -vc '^units ' $(ECO)/route_violations.txt)" != 0 ]; then \
+	  cat $(ECO)/route_violations.txt; echo "violations at patched nets in the spliced database"; exit 1; fi
+	mv $(ECO)/7_2_splice.odb $@
+# the rule check was seen to fail once: on the spliced database of release
+# 1.2's rehearsal (runs/patch-trial.rst) it found the 10 corner spacings
+# that sign-off's routing check found there
 
 # the final database, DEF and netlist, without new fill or repair
 $(STAMPS)/patch_final: $(ECO)/7_2_route.odb FORCE

@@ -25,5 +25,16 @@ for name in sorted(free):
         sys.exit(f"splice: the wire of {name} changed in the copy")
     if target.getWire() is None and len(target.getITerms()) + len(target.getBTerms()) > 1:
         sys.exit(f"splice: net {name} has no wire")
+# every other net must have come through the router unchanged, so that the
+# patched wires were routed against the real neighbours
+held = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in free:
+        continue
+    source = scratch.findNet(net.getName())
+    if source is None or wires.geometry(source) != wires.geometry(net):
+        sys.exit(f"splice: held net {net.getName()} differs in the scratch database")
+    held += 1
+print(f"splice: {held} held nets have the same wires in the scratch database")
 odb.write_db(database, out_path)
 print(f"splice: {len(free)} nets take their new wires, every other net is as in the patched database")

@@ -33,32 +33,6 @@ def patch_rects(wire):
             yield layer, odb.Rect(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
 
 
-def hold_as_special(block, free_names):
-    """Turn every routed signal net not in free_names into a special net whose
-    shapes are special wires, so that the router treats them as fixed."""
-    held = 0
-    for net in block.getNets():
-        if net.isSpecial() or net.getName() in free_names:
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for shape in wire_shapes(wire):
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                odb.dbSBox_create(swire, shape.getTechVia() or shape.getVia(), x, y, "NONE")
-            else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
-        for layer, box in patch_rects(wire):
-            odb.dbSBox_create(swire, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-        odb.dbWire_destroy(wire)
-        net.setSpecial()
-        held += 1
-    return held
-
-
 def rect_offsets(wire, decoder):
     # the binding's getRect cannot return its offsets, so they are read from
     # the wire's data, where a patch rectangle keeps its four offsets from the
@@ -164,3 +138,21 @@ def encoding(net):
         else:
             step = ()
         steps.append((opcode,) + step)
+
+
+def geometry(net):
+    """The wire's shapes as a sorted list: (layer, box) for a segment and
+    (via, x, y) for a via, whatever wire type they were written with."""
+    wire = net.getWire()
+    items = []
+    if wire is None:
+        return items
+    for shape in wire_shapes(wire):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            items.append((via.getName(),) + tuple(shape.getViaXY()))
+        else:
+            items.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for layer, box in patch_rects(wire):
+        items.append((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(items)
