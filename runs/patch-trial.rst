@@ -225,6 +225,58 @@ No figure moved by more than 2%, and the record check passed its 20
 items.  The worst paths are release 1.1's; the patch's own paths have
 +48.5 ps (setup) and +50.9 ps (hold).
 
+Corner spacing fix
+------------------
+
+The fix was tried on this rehearsal's patched database
+(``build/eco/7_1_patch.odb``) after the record above, on cores 0 to 14 of
+the same machine, in the session before release 1.2's release run.
+
+*The check.*  ``eco/drc_check.py`` runs the router's rule check
+(``drt::check_drc``) in windows around the patched nets of a spliced
+database and lists each violation between a patched net and another net.
+On this rehearsal's spliced database (``7_2_route.odb``) it found the 10
+corner spacings of sign-off's routing check, the same nets at the same
+places, in 6 windows and 3 passes.  With the windows of one margin alone it
+had found 7 of them; two more passes with other margins found 2 more, since
+a violation across a check tile's edge can go unseen, and the tenth came
+once a fault in the windows was mended (a via's shape had been read after
+the path iterator had moved on, which put one corner of some windows at the
+origin).  The same check on the scratch database, where the held nets were
+special nets, found none of the 10: the router's checks do not hold a
+corner to a special net's shape.
+
+*Keep-outs (not adopted).*  Three trials routed again with obstructions
+from the violations found, the other nets still special:
+
+* the violation's box grown by 20 nm on each side: the router's count went
+  95, 10, 8, 3, 3 and then stayed at 2 for four iterations; stopped;
+* a square of 10 nm to each side of the held net's corner: 5 violations
+  over three iterations, stopped;
+* a square of 3 nm, with the router stopped after 16 iterations: it left a
+  short between the held net ``_021798_`` and the patched net
+  ``_065275_``, away from any keep-out, and a spacing to the keep-out at
+  the output pin of ``spare_38_buf``.  Several held corners lie beside the
+  output pins of the spare cells, so a keep-out there takes their pin
+  access.
+
+*Fixed wiring (adopted, commit* ``60705ea`` *).*  The scratch database is
+read from a run-time copy of the patched DEF in which every other net's
+wiring is ``FIXED``.  The router reads such a net as fixed and does not
+rip it up or reroute it, while its wires are ordinary net shapes whose
+corners its checks see.  The copy's 77,306 held nets read back with
+geometry equal to the patched database's, shape by shape (55 s).
+``eco/splice.py`` now stops unless every held net comes out of the scratch
+database with the same wires.  The router then takes pin access for every
+cell and walks the whole die.  At 7 threads its first pass took about 22
+minutes after 8 of pin access and left 58 violations, and its second pass
+ended with 0; the route took 57 minutes in all.  ``eco/splice.py`` found
+all 77,306 held nets with the same wires in the scratch database, and
+``eco/drc_check.py`` found 0 violations between a patched net and another
+in the spliced database (6 windows, 3 passes).  This trial ran the scripts
+by hand at 7 threads, not the make stage at its pinned 8, so its wires are
+not those of a release run.
+
 What was not done
 -----------------
 
