@@ -46,8 +46,12 @@ release 1.1's margins elsewhere unchanged.  Every own check passed, and
 `signoff` passed 28 checks, equiv against the new netlist and
 `[frozen]` with base_layers included, but failed routing and drc on 10
 corner spacings between patched nets and held neighbours, which the router
-did not see.  That must be mended before the release run (open items
-below).
+did not see.  Commit `60705ea` mends that: the patch's router now holds
+the other nets as fixed wiring, whose corners it sees, and the stage stops
+on any violation that the router's rule check finds between a patched net
+and another in the spliced database.  Tried on the rehearsal's patch, that
+check found 0 (it had found the 10 on the rehearsal's own route); see
+`runs/patch-trial.rst`, "Corner spacing fix".
 
 **Release 1.0 is commit `bb98fc9`** (`runs/release-1.0.rst`), without
 spare cells.  Releases 1.0 and 1.1 are rebuilt as described under "Building and
@@ -171,11 +175,11 @@ Open (each stands in `signoff/pending` with its figure and cause, or is
 the next release's):
 
 - Release 1.2's release run, so review rows E3 to E5 and F1 to F5 stay
-  open (`doc/design_review.rst`).  Before it, the patch's routing must
-  keep corner spacing to the held nets: in the rehearsal the held nets
-  were special nets in the router's scratch database, and the router does
-  not hold its corners to those (10 corner spacings in signoff's routing
-  check, 2 found by the deck; `patch_spacing` in `signoff/pending`).
+  open (`doc/design_review.rst`).  The rehearsal's 10 corner spacings
+  between patched and held nets (`patch_spacing` in `signoff/pending`) are
+  mended in the flow at `60705ea`, and the router's own check passes on a
+  trial route; sign-off's routing and drc checks have not yet passed on a
+  patch routed that way.
 - The placed size is 77,288 cells against the requirements' 48,000
   instances: the parameter unit and the lane are about twice their planned
   size, so the specification corrects the plan to about 76,000 placed cells
