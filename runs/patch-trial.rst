@@ -273,9 +273,21 @@ minutes after 8 of pin access and left 58 violations, and its second pass
 ended with 0; the route took 57 minutes in all.  ``eco/splice.py`` found
 all 77,306 held nets with the same wires in the scratch database, and
 ``eco/drc_check.py`` found 0 violations between a patched net and another
-in the spliced database (6 windows, 3 passes).  This trial ran the scripts
-by hand at 7 threads, not the make stage at its pinned 8, so its wires are
-not those of a release run.
+in the spliced database (6 windows, 3 passes).  With ``eco/final.tcl`` and the GDS
+written from it, ``signoff run signoff/qrd.toml --only routing,frozen,drc
+-D final=<trial>`` passed all three:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 357 s
+   PASS  routing      6 of 6 items passed, 1490 s
+   PASS  drc          3 of 3 items passed, 3137 s
+           note: the deck ran on 65 of the die's 325 windows; --seed draws others
+           note: 60721 markers lie in 17 rules that stock blocks break too, and are not judged
+
+This trial ran the scripts by hand at 7 threads, not the make stage at its
+pinned 8, so its wires are not those of a release run, and the deck ran on
+its default draw of windows only.
 
 What was not done
 -----------------
