@@ -1,0 +1,227 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``60705ea``.  It is release 1.1 with one functional
+change, made in metal alone: ops with any of the reserved bits 11:4 set are
+dropped with the op error flag, and IDCODE reads version 2
+(``0x2000_D001``).  Release 1.1's base layers, placed cells, fill, taps,
+outline, pins and bump position are kept; 19 of its spare cells and new
+wiring on M1 to M7 carry the change.  One ``make -j4 signoff THREADS=8
+CPUS=7-14`` ran from a clean checkout of that commit into an empty build
+folder: release 1.1's base rebuilt from ``cb1d657`` and checked against its
+checksums, release 1.2's RTL synthesized, the changed points, the patch,
+its routing and GDS, the views, the project's own checks and ``signoff run
+signoff/qrd.toml --record``.
+
+State of this record
+--------------------
+
+This record was written while the run went on: the base, the changed
+points, the patch, its routing, the final database and GDS and the patched
+paths' timing had ended; the activity replay, the IR stage, the own checks
+and ``signoff run`` had not.  Sign-off's verdict is not in this record.
+
+The change
+----------
+
+The specification's "Changes in release 1.2" gives the reason, a
+functional change request: the issue stage's next revision carries op
+variants in bits 11:4, which this slot must not run as a plain START.
+``doc/interface.rst`` ("Decoded ops", "Ordering where requests meet")
+states that a dropped op has no beats in this slot, what becomes of beats
+sent for it, that the chip must not send variants to a slot of IDCODE
+version 1 or 2, and that a core reset is the recovery after an op error.
+``rtl/qrd_op_queue.sv`` stores the opcode's low bit as ``op_code[12] &
+~reserved_set`` with ``reserved_set = |op_code[11:4]``, so a reserved op
+decodes as an unknown opcode and is dropped with the op error flag; no
+register is added.  ``rtl/qrd_tap.sv`` has IDCODE ``32'h2000_D001``.
+
+Changed points
+--------------
+
+``signoff run --only equiv`` of the rebuilt base's final netlist against
+release 1.2's synthesized netlist failed, as it must, on six registers and
+nothing else (``build/eco/changed_points.txt``):
+
+::
+
+   FAIL  equiv        5 of 6 items passed, 130 s
+           fail registers: 6 of 8121 registers' next states differ from the synthesised netlist: u_op_queue.entry[12], u_op_queue.entry[20], u_op_queue.entry[28], u_op_queue.entry[4], u_tap.dr_shift[28] and 1 more
+
+   u_op_queue.entry[12]
+   u_op_queue.entry[20]
+   u_op_queue.entry[28]
+   u_op_queue.entry[4]
+   u_tap.dr_shift[28]
+   u_tap.dr_shift[29]
+
+The first four are the stored opcode's low bit in the four op queue
+entries, the last two the IDCODE bits whose capture value changes.  The
+seven scan lockup latches have no partner in a synthesized netlist, as in
+every release.
+
+The base
+--------
+
+``make base`` took ``cb1d657`` into ``build/base/tree`` by ``git
+archive`` and ran that tree's own ``make final`` at 8 threads in a clean
+environment, from 11:40 to 15:06.  Its final netlist and DEF equal the
+checksums of release 1.1's release run:
+
+::
+
+   base check: 6_final.v equals release 1.1
+   base check: 6_final.def equals release 1.1
+
+Its detailed route started from 19,954 violations after the first pass,
+as release 1.1's did, and ended with 0 at 13:52.  The ECO stage ran from
+13:58 to 15:05, and its route went 303, 60, 60 and 0 violations, as in
+release 1.1's run.
+
+The patch
+---------
+
+``eco/patch.py`` used 19 spare cells in six islands.  It found the IDCODE
+capture condition as the AND of the existing TAP nets ``_065275_`` and
+``_065286_``, and checked every patched register's next state against the
+new netlist over every input pattern of its cone:
+
+::
+
+   patch: IDCODE capture condition is _065275_ and _065286_, 2 pairs found
+   patch: the new logic reaches the 6 changed points and no other register
+   patch: u_op_queue.entry[12] equals the new netlist's next state over all 32768 patterns of its 15 inputs
+   patch: u_op_queue.entry[20] equals the new netlist's next state over all 32768 patterns of its 15 inputs
+   patch: u_op_queue.entry[28] equals the new netlist's next state over all 32768 patterns of its 15 inputs
+   patch: u_op_queue.entry[4] equals the new netlist's next state over all 32768 patterns of its 15 inputs
+   patch: u_tap.dr_shift[28] equals the new netlist's next state over all 2048 patterns of its 11 inputs
+   patch: u_tap.dr_shift[29] equals the new netlist's next state over all 2048 patterns of its 11 inputs
+   patch: 19 spare cells used, 38 nets to route
+
+=================  ======  ========  ========================================
+Cell               Island  Kind      Function
+=================  ======  ========  ========================================
+spare_38_nor2      38      nor2      op_code[4] nor op_code[5]
+spare_38_buf       38      buf       input buffer of op_code[4]
+spare_38_buf_slvt  38      buf_slvt  input buffer of op_code[5]
+spare_39_nor2      39      nor2      op_code[6] nor op_code[7]
+spare_39_buf       39      buf       input buffer of op_code[6]
+spare_39_buf_slvt  39      buf_slvt  input buffer of op_code[7]
+spare_25_nor2      25      nor2      op_code[8] nor op_code[9]
+spare_25_buf       25      buf       input buffer of op_code[8]
+spare_25_buf_slvt  25      buf_slvt  input buffer of op_code[9]
+spare_47_nor2      47      nor2      op_code[10] nor op_code[11]
+spare_47_buf       47      buf       input buffer of op_code[10]
+spare_47_buf_slvt  47      buf_slvt  input buffer of op_code[11]
+spare_39_nand2     39      nand2     any of op_code[7:4]
+spare_25_nand2     25      nand2     any of op_code[11:8]
+spare_26_nor2      26      nor2      none of op_code[11:4]
+spare_26_oa21      26      oa21      op_code[12] and none of op_code[11:4]
+spare_33_ao21      33      ao21      IDCODE bit 29 set in capture
+spare_33_nand2     33      nand2     IDCODE capture condition, inverted
+spare_33_oa21      33      oa21      IDCODE bit 28 cleared in capture
+=================  ======  ========  ========================================
+
+Each reserved port enters a spare buffer first; the OA21 sits between
+``input464``, the port buffer of ``op_code[12]``, and ``wire1096``, the
+repeater that feeds the four entries.  dont_touch was lifted on these
+cells and their tie nets only while they were rewired.  The patched DEF
+equals the rehearsal's byte for byte.
+
+Routing
+-------
+
+The 38 patched nets, 19 of them new:
+
+``_065217_``, ``_065218_``, ``_065275_``, ``_065286_``, ``net463``,
+``op_code[4]`` to ``op_code[11]``, ``patch_clear_4_5``,
+``patch_clear_6_7``, ``patch_clear_8_9``, ``patch_clear_10_11``,
+``patch_idcode_28``, ``patch_idcode_29``, ``patch_idcode_capture_n``,
+``patch_op_code_4`` to ``patch_op_code_12``, ``patch_reserved_clear``,
+``patch_set_4_7``, ``patch_set_8_11``, and the tie nets of islands 25, 26,
+33, 38, 39 and 47, which lost the inputs that the patch took.
+
+``eco/route.py`` routed them at 8 threads with the other 77,306 nets read
+as fixed wiring, from 15:08 to 16:04.  The router's count went 58 after its
+first pass and 0 after its second.  ``eco/splice.py`` copied the 38 wires
+into the patched database after finding every held net with the same
+wires in the scratch database, and the router's rule check around the
+patched nets of the spliced database found nothing:
+
+::
+
+   route: 77306 nets held as fixed wiring, 38 nets to route
+   route: 38 nets routed in the scratch database
+   splice: 77306 held nets have the same wires in the scratch database
+   splice: 38 nets take their new wires, every other net is as in the patched database
+   drc_check: 6 windows in 3 passes, 0 violations between a patched net and another
+
+``eco/final.tcl`` only connects the supplies and checks the placement: no
+cell is placed, buffered, resized, filled or repaired after the patch.
+
+Patched paths
+-------------
+
+``make patch-timing`` timed the worst path through each patched net, one
+mode and corner a session on the views' SPEF, as sign-off does
+(``build/eco/patch_timing.tsv``).  The worst in each session:
+
+=========================  ===========  ==========================================
+Session                    Worst slack  Path
+=========================  ===========  ==========================================
+setup, SS, func            +54.6 ps     ``op_code[10]`` through the spare tree,
+                                        ``patch_op_code_12`` and ``wire1096``
+                                        into ``u_op_queue.entry[12]``
+setup, SS, bist            +54.6 ps     the same path
+setup, SS, tap             +54.6 ps     the same path
+hold, FF, func             +47.7 ps     ``op_code[12]`` through ``input464``,
+                                        ``net463`` and the OA21 into
+                                        ``u_op_queue.entry[20]``
+hold, FF, the other four   +47.7 ps     the same path
+=========================  ===========  ==========================================
+
+Through each patched net, the worst setup at SS and the worst hold at FF
+over the modes:
+
+============================  ==========  =========
+Net                           Setup, SS   Hold, FF
+============================  ==========  =========
+``op_code[4]``                +69.3       +75.4
+``op_code[5]``                +74.4       +73.4
+``op_code[6]``                +86.4       +69.3
+``op_code[7]``                +95.8       +64.6
+``op_code[8]``                +101.3      +62.3
+``op_code[9]``                +107.3      +59.6
+``op_code[10]``               +54.6       +82.0
+``op_code[11]``               +60.4       +79.2
+``patch_op_code_4``           +69.3       +75.4
+``patch_op_code_5``           +74.4       +73.4
+``patch_op_code_6``           +86.4       +69.3
+``patch_op_code_7``           +95.8       +64.6
+``patch_op_code_8``           +101.3      +62.3
+``patch_op_code_9``           +107.3      +59.6
+``patch_op_code_10``          +54.6       +82.0
+``patch_op_code_11``          +60.4       +79.2
+``patch_clear_4_5``           +69.3       +73.4
+``patch_clear_6_7``           +86.4       +64.6
+``patch_clear_8_9``           +101.3      +59.6
+``patch_clear_10_11``         +54.6       +79.2
+``patch_set_4_7``             +69.3       +64.6
+``patch_set_8_11``            +54.6       +59.6
+``patch_reserved_clear``      +54.6       +59.6
+``net463``                    +144.5      +47.7
+``patch_op_code_12``          +54.6       +47.7
+``_065217_``                  +713.6      +60.8
+``_065218_``                  +719.3      +57.2
+``_065275_``                  +19,625.3   +88.7
+``_065286_``                  +19,650.5   +49.4
+``patch_idcode_28``           +719.3      +57.2
+``patch_idcode_29``           +713.6      +49.4
+``patch_idcode_capture_n``    +19,689.7   +62.4
+============================  ==========  =========
+
+Slack is in ps.  The TAP nets' setup is against the TCK period.  The six
+tie nets carry no timed path.  The worst slew on a patched net is 83.0 ps,
+on ``patch_clear_10_11`` at SS.  No delay cell or SLVT repair was needed.
+The rehearsal's route of the same patch gave +48.5 ps of setup and
++50.9 ps of hold; the wires differ, the cells are the same.
