@@ -16,10 +16,38 @@ signoff/qrd.toml --record``.
 State of this record
 --------------------
 
-This record was written while the run went on: the base, the changed
-points, the patch, its routing, the final database and GDS and the patched
-paths' timing had ended; the activity replay, the IR stage, the own checks
-and ``signoff run`` had not.  Sign-off's verdict is not in this record.
+This record was written while the run went on.  By 16:56 the base, the
+changed points, the patch, its routing, the final database and GDS, the
+views, the patched paths' timing, the activity replay and the IR stage had
+ended, and the own checks were under way: floorplan, scan chains, cells,
+spares with the patch's list, and the spare check without an island and
+with one used cell left off the list (both failing, as they must), had
+passed.  The run's ``signoff run`` had not started, so sign-off's verdict
+on the release run is not in this record.
+
+Beside the run, ``signoff run signoff/qrd.toml`` was started by hand at
+16:34 in the run's own checkout, on its files, with power and ir left out
+(their activity files were not written yet) and its own ``--out``, on
+cores 0 to 6.  It is not the release run's sign-off.  These checks had
+ended, and passed:
+
+::
+
+   PASS  size         2 of 2 items passed, 104 s
+   PASS  placement    4 of 4 items passed, 110 s
+   PASS  structure    7 of 7 items passed, 125 s
+   PASS  grid         7 of 7 items passed, 147 s
+   PASS  design       14 of 14 items passed, 177 s
+   PASS  frozen       4 of 4 items passed, 393 s
+   PASS  equiv        6 of 6 items passed, 398 s
+   PASS  lvs          7 of 7 items passed, 544 s
+   PASS  crossings    14 of 14 items passed, 709 s
+   PASS  macros       11 of 11 items passed, 1283 s
+   PASS  bench        16 of 16 items passed, 1283 s
+
+``[frozen]`` passed with keep = base_layers, pins, pin_order and outline
+against the rebuilt base, and equiv against release 1.2's synthesized
+netlist.
 
 The change
 ----------
@@ -225,3 +253,12 @@ tie nets carry no timed path.  The worst slew on a patched net is 83.0 ps,
 on ``patch_clear_10_11`` at SS.  No delay cell or SLVT repair was needed.
 The rehearsal's route of the same patch gave +48.5 ps of setup and
 +50.9 ps of hold; the wires differ, the cells are the same.
+
+Layout
+------
+
+.. image:: release-1.2.png
+
+The final database of the run, with the patched nets drawn in red: the
+tree from the ``op_code[11:4]`` pins on the left edge through islands 38,
+39, 25 and 47 to 26, and the IDCODE patch in island 33 beside the TAP.

@@ -31,27 +31,23 @@ run.  Release 1.1 is release 1.0's RTL, synthesized to the same netlist,
 with 67 islands of spare cells for metal-only changes (804 cells) on
 release 1.0's outline, pins and bump position.
 
-**Release 1.2 is prepared on `main` and has not been released.**  It drops
-ops with any of the reserved bits 11:4 set and reads IDCODE version 2
-(0x2000_D001), made with 19 spare cells and new wiring on release 1.1's
-base layers.  Its RTL, bench, model, specification and flow have landed;
-its release run (one `make signoff` from a clean checkout, release 1.1's
-base rebuilt from `cb1d657` included, about five hours) has not been made.
-A rehearsal of that run on release 1.1's own final database is recorded in
-`runs/patch-trial.rst`.  There the committed flow found the six changed
-registers, used 19 spare cells with no cell added, removed, resized or
-moved, routed 38 nets on M2 to M7 with every other net held, and gave
-+48.5 ps of setup (SS) and +50.9 ps of hold (FF) through the patch, with
-release 1.1's margins elsewhere unchanged.  Every own check passed, and
-`signoff` passed 28 checks, equiv against the new netlist and
-`[frozen]` with base_layers included, but failed routing and drc on 10
-corner spacings between patched nets and held neighbours, which the router
-did not see.  Commit `60705ea` mends that: the patch's router now holds
-the other nets as fixed wiring, whose corners it sees, and the stage stops
-on any violation that the router's rule check finds between a patched net
-and another in the spliced database.  Tried on the rehearsal's patch, that
-check found 0 (it had found the 10 on the rehearsal's own route); see
-`runs/patch-trial.rst`, "Corner spacing fix".
+**Release 1.2 is not signed off yet.**  It drops ops with any of the
+reserved bits 11:4 set and reads IDCODE version 2 (0x2000_D001), made with
+19 spare cells and new wiring on release 1.1's base layers.  Its release
+run, one `make -j4 signoff THREADS=8 CPUS=7-14` from a clean checkout of
+commit `60705ea` into an empty build folder, started at 11:39 on
+2026-12-26 and had not ended when this README was written; its record so
+far is `runs/release-1.2.rst`.  In it, release 1.1's base rebuilt from
+`cb1d657` equalled release 1.1's checksums; the equivalence run found the
+six changed registers; the patch used 19 spare cells with no cell added,
+removed, resized or moved; the 38 patched nets routed with 0 violations
+and 0 violations at them in the router's rule check of the spliced
+database; and the patched paths have +54.6 ps of setup at SS and +47.7 ps
+of hold at FF.  A `signoff run` started by hand on that run's final
+database, beside it, passed every check that had ended by then (listed
+in the record).  The rehearsal of the flow on release 1.1's own database
+is `runs/patch-trial.rst`, where the router's corner spacings to held nets
+were found and mended (`60705ea`).
 
 **Release 1.0 is commit `bb98fc9`** (`runs/release-1.0.rst`), without
 spare cells.  Releases 1.0 and 1.1 are rebuilt as described under "Building and
@@ -174,12 +170,12 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and cause, or is
 the next release's):
 
-- Release 1.2's release run, so review rows E3 to E5 and F1 to F5 stay
-  open (`doc/design_review.rst`).  The rehearsal's 10 corner spacings
+- Release 1.2's release run had not ended when this README was written,
+  so release 1.2 is not signed off and review rows E3 to E5 and F1 to F5
+  stay open (`doc/design_review.rst`).  The rehearsal's 10 corner spacings
   between patched and held nets (`patch_spacing` in `signoff/pending`) are
-  mended in the flow at `60705ea`, and the router's own check passes on a
-  trial route; sign-off's routing and drc checks have not yet passed on a
-  patch routed that way.
+  mended at `60705ea`: on a trial route sign-off's routing, drc and
+  frozen checks passed (`runs/patch-trial.rst`).
 - The placed size is 77,288 cells against the requirements' 48,000
   instances: the parameter unit and the lane are about twice their planned
   size, so the specification corrects the plan to about 76,000 placed cells
