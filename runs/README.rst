@@ -244,17 +244,38 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 10 corner spacings (routing check), 2 judged by the deck
      - 77,288, none added or moved
      - 10,367
+   * - corner spacing fix trial (fixed-wiring route of the rehearsal's patch, in ``patch-trial.rst``)
+     - ``60705ea`` (scripts by hand, 7 threads)
+     - signoff --only routing, drc, frozen: PASS
+     - 
+     - 
+     - 
+     - 
+     - 0 routed, 0 at patched nets (own window check), 0 judged by the deck
+     - 77,288, none added or moved
+     - 
+   * - ``release-1.2`` (make signoff, clean checkout, empty build; not ended when recorded)
+     - ``60705ea``
+     - patch routed and GDS written; signoff not yet run in the make
+     - +54.6 through the patch (SS)
+     - 
+     - +47.7 through the patch (FF)
+     - 
+     - 0 routed, 0 at patched nets (own window check)
+     - 77,288, none added or moved
+     - 
 
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
 ``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``,
 ``release-1.0.rst``, ``grt-repair.rst``, ``shift-timing.rst``,
-``ir-activity.rst``, ``ir-split.rst``, ``release-1.1.rst`` and
-``patch-trial.rst``;
+``ir-activity.rst``, ``ir-split.rst``, ``release-1.1.rst``,
+``patch-trial.rst`` and ``release-1.2.rst``;
 ``release.png``, ``release-1.0.png`` and ``release-1.1.png`` are the final
 layouts (the closing run's layout is the same as release 1.0's), and
 ``eco-trial-routed.png`` is the layout of the routed ECO trial and
-``patch-trial.png`` that of the release 1.2 rehearsal with its patched nets.  ``signoff.csv``
+``patch-trial.png`` and ``release-1.2.png`` those of the release 1.2
+rehearsal and release run with their patched nets.  ``signoff.csv``
 holds the main figures of release 1.1's ``make signoff`` as ``signoff run
 --record`` wrote them, and sign-off's record check compares later runs
 with it.
