@@ -16,14 +16,12 @@ signoff/qrd.toml --record``.
 State of this record
 --------------------
 
-This record was written while the run went on.  By 16:56 the base, the
+This record was written while the run went on.  By 17:10 the base, the
 changed points, the patch, its routing, the final database and GDS, the
-views, the patched paths' timing, the activity replay and the IR stage had
-ended, and the own checks were under way: floorplan, scan chains, cells,
-spares with the patch's list, and the spare check without an island and
-with one used cell left off the list (both failing, as they must), had
-passed.  The run's ``signoff run`` had not started, so sign-off's verdict
-on the release run is not in this record.
+views, the patched paths' timing, the activity replay, the IR stage and
+every own check had ended, each own check passing (below), and the run's
+``signoff run signoff/qrd.toml --record`` had started.  Its verdict is not
+in this record unless a section "Sign-off" follows.
 
 Beside the run, ``signoff run signoff/qrd.toml`` was started by hand at
 16:34 in the run's own checkout, on its files, with power and ir left out
@@ -44,6 +42,12 @@ ended, and passed:
    PASS  crossings    14 of 14 items passed, 709 s
    PASS  macros       11 of 11 items passed, 1283 s
    PASS  bench        16 of 16 items passed, 1283 s
+   PASS  rtl          7 of 7 items passed, 1448 s
+   PASS  coverage     3 of 3 items passed, 1503 s
+   PASS  parasitics   3 of 3 items passed, 1947 s
+   PASS  electrical   31 of 31 items passed, 1948 s
+   PASS  slack        90 of 90 items passed, 1954 s
+   PASS  corners      20 of 20 items passed, 1954 s
 
 ``[frozen]`` passed with keep = base_layers, pins, pin_order and outline
 against the rebuilt base, and equiv against release 1.2's synthesized
@@ -253,6 +257,52 @@ tie nets carry no timed path.  The worst slew on a patched net is 83.0 ps,
 on ``patch_clear_10_11`` at SS.  No delay cell or SLVT repair was needed.
 The rehearsal's route of the same patch gave +48.5 ps of setup and
 +50.9 ps of hold; the wires differ, the cells are the same.
+
+Masks
+-----
+
+``make mask-list`` compared the base's GDS with release 1.2's layer by
+layer (``build/eco/mask_list.csv``).  Placed cells (170,476 in both) and
+cell layouts (138) are unchanged, and so is every layer below M1 and from
+V7 up.  Thirteen masks change, M1 to M7 and V1 to V6:
+
+==========  ========  ==================  ==============
+Layer       GDS       Shapes differing    XOR area, um2
+==========  ========  ==================  ==============
+M1          19/0      135                 0.053
+V1          21/0      135                 0.044
+M2          20/0      816                 1.787
+V2          25/0      361                 0.117
+M3          30/0      851                 3.270
+V3          35/0      164                 0.071
+M4          40/0      290                 4.063
+V4          45/0      17                  0.010
+M5          50/0      37                  1.246
+V5          55/0      6                   0.005
+M6          60/0      12                  3.038
+V6          65/0      2                   0.002
+M7          70/0      3                   0.010
+==========  ========  ==================  ==============
+
+The pin layers and labels of M1, M2, M4, M5 and M9 are unchanged.  M1 and
+V1 change where the patch's wires reach the spare cells' pins.
+
+Own checks
+----------
+
+Every own check of the run passed (``build/checks/summary.txt``, 17
+lines): floorplan (23), chains (26), cells (4), spares with the patch's list
+(20), the spare check without an island and with one used cell left off
+(failing as they must), the scan shift, four-state reset and BIST netlist
+simulations (6 runs, 2,565 cycles), the views (31 and 11), the scan-shift
+power (7.18 mW against 67.87 mW at full load), the base checksum stop on a
+changed DEF, the mask list (5) and its failure on a moved cell, the view
+comparison (11 and 19) and its failure on a moved pin, and the 15 hand
+mutants of the new logic (20).  The view comparison found the LEF, the pin
+tables, the chain tables and the 785 unused spare rows equal to release
+1.1's own views.  The unused spares leave a reach of 43.7 um for buffers
+and 44.5 um for SLVT buffers, as in the rehearsal; the spare check
+reports these as notes.
 
 Layout
 ------
