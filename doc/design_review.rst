@@ -330,7 +330,7 @@ reviewed once against the requirements, the plan and release 1.0's files.
        1.2 repairs with spare cells and wiring only, and routes the
        patched nets with every other net held
      - release 1.2's [frozen] check with ``base_layers`` kept, and its
-       slack and electrical checks; open, release 1.2 has not been made
+       slack and electrical checks (``runs/release-1.2.rst``)
    * - E4
      - With the changed RTL as the design's RTL the base would be
        resynthesized from it, and a later change to the flow or the
@@ -341,7 +341,7 @@ reviewed once against the requirements, the plan and release 1.0's files.
        stops when its final netlist or DEF differs from release 1.1's
        recorded checksums
      - the checksum comparison in release 1.2's build, seen to fail once
-       on a changed base; open, release 1.2 has not been made
+       on a changed base (``runs/release-1.2.rst``)
    * - E5
      - The difference of two resynthesized netlists has new gate and net
        names and thousands of changed gates, and none of its nets exists
@@ -351,8 +351,8 @@ reviewed once against the requirements, the plan and release 1.0's files.
        resynthesized RTL lists the changed registers and outputs, and the
        patch is the smallest logic on the final netlist that gives them
        their new inputs
-     - signoff equiv against the resynthesized RTL of release 1.2; open,
-       release 1.2 has not been made
+     - signoff equiv against the resynthesized RTL of release 1.2
+       (``runs/release-1.2.rst``)
 
 Review of the change of release 1.2
 -----------------------------------
@@ -361,7 +361,7 @@ The plan's section on the change of release 1.2 was reviewed once against
 the requirements, the implemented RTL of the op queue and the TAP, the
 constraints, the spare insertion and ECO scripts, and the sign-off
 configuration with the description of the sign-off logic checks.  Every
-row is open until release 1.2's run, because that run has not been made.
+row is covered by release 1.2's release run (``runs/release-1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -494,14 +494,27 @@ E1      release 1.1: the chain check passes 26 of 26 with the 67 spare
 E2      release 1.1: the spare check passes 19 of 19, farthest functional
         cell 22.8 um from an island, and fails every kind (31.2 um) with
         the corner island removed
-E3-E5   open until release 1.2's run.  In the rehearsal on release 1.1's
-        own database (``runs/patch-trial.rst``) [frozen] with base_layers,
-        slack, electrical and equiv passed, and routing and drc failed on
-        10 corner spacings at patched nets.  A rebuild of the base from
-        ``cb1d657`` equalled the recorded checksums, and the stop failed
-        on a changed DEF
-F1-F5   open until release 1.2's run.  In the rehearsal the bench cases,
-        electrical (port buffers), the spare check with the used list and
-        without one used cell, and the arc check passed; the base was the
-        release run's folder
+E3      release 1.2: [frozen] passes with base_layers, pins, pin_order
+        and outline against the rebuilt base (0 cells added, removed,
+        resized or moved, 38 nets rerouted); patched paths +54.6 ps setup
+        at SS and +47.7 ps hold at FF; slack and electrical pass with
+        release 1.1's figures (setup +14.9 ps SS, hold +4.8 / +6.9 / +5.8 ps)
+E4      release 1.2: the base rebuilt from ``cb1d657`` equals release
+        1.1's checksums (netlist and DEF), and the stop fails on a changed
+        DEF in the same run
+E5      release 1.2: equiv of the base against the resynthesized netlist
+        gives exactly the 6 changed registers; equiv of the patched
+        release passes
+F1      release 1.2: bench 16/16 with the reserved-op cases in the
+        ``errors`` run; release 1.1's RTL fails them (``doc/verification.rst``)
+F2      release 1.2: electrical passes (31 of 31), port buffers included;
+        each reserved port enters a spare buffer
+F3      release 1.2: base checksums equal; rtl, equiv and gatesim pass on
+        release 1.2's RTL and netlist
+F4      release 1.2: the spare check passes with the patch's used list (20)
+        and fails with one used cell left off, as it must
+F5      release 1.2: "Integration notes" and "Production test" give the
+        hand-off; check-views passes the timing models' arcs with the new
+        ``op_code[11:4]`` arcs, and the view comparison finds the LEF,
+        pins, chains and unused spares equal to release 1.1's
 ======  ==================================================================

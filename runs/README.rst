@@ -254,16 +254,16 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 0 routed, 0 at patched nets (own window check), 0 judged by the deck
      - 77,288, none added or moved
      - 
-   * - ``release-1.2`` (make signoff, clean checkout, empty build; not ended when recorded)
+   * - ``release-1.2`` (make signoff, clean checkout, empty build, base rebuilt)
      - ``60705ea``
-     - patch routed and GDS written; signoff not yet run in the make
-     - +54.6 through the patch (SS)
-     - 
-     - +47.7 through the patch (FF)
-     - 
-     - 0 routed, 0 at patched nets (own window check)
+     - GDS and signoff: PASS
+     - +14.9 (func, SS); +54.6 through the patch
+     - 0
+     - +4.8 (every mode, SS); +5.8 (FF); +47.7 through the patch (FF)
+     - 0
+     - 0 routed, 0 judged by the deck
      - 77,288, none added or moved
-     - 
+     - 10,367
 
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
@@ -276,6 +276,6 @@ layouts (the closing run's layout is the same as release 1.0's), and
 ``eco-trial-routed.png`` is the layout of the routed ECO trial and
 ``patch-trial.png`` and ``release-1.2.png`` those of the release 1.2
 rehearsal and release run with their patched nets.  ``signoff.csv``
-holds the main figures of release 1.1's ``make signoff`` as ``signoff run
+holds the main figures of release 1.2's ``make signoff`` as ``signoff run
 --record`` wrote them, and sign-off's record check compares later runs
 with it.

@@ -13,45 +13,81 @@ checksums, release 1.2's RTL synthesized, the changed points, the patch,
 its routing and GDS, the views, the project's own checks and ``signoff run
 signoff/qrd.toml --record``.
 
-State of this record
---------------------
+Run
+---
 
-This record was written while the run went on.  By 17:10 the base, the
-changed points, the patch, its routing, the final database and GDS, the
-views, the patched paths' timing, the activity replay, the IR stage and
-every own check had ended, each own check passing (below), and the run's
-``signoff run signoff/qrd.toml --record`` had started.  Its verdict is not
-in this record unless a section "Sign-off" follows.
+The run started at 11:39 and ended at 17:47, 6 h 8 min on this machine:
+the base from 11:40 to 15:06 (its detailed route 25 to 28 GB), the
+changed points and the patch to 15:08, the patch's route to 16:04 (28 GB
+at its peak), the final database, GDS, views and patched paths' timing to
+about 16:20, the activity replay and IR stage to 16:50, the own checks to
+17:10 and ``signoff`` to 17:47.  Beside it, a ``signoff run`` by hand on
+its files (cores 0 to 6, from 16:34) passed every check that it reached,
+routing included, and was stopped once the run's own sign-off had passed
+them too; it takes no part in this record's verdict.
 
-Beside the run, ``signoff run signoff/qrd.toml`` was started by hand at
-16:34 in the run's own checkout, on its files, with power and ir left out
-(their activity files were not written yet) and its own ``--out``, on
-cores 0 to 6.  It is not the release run's sign-off.  These checks had
-ended, and passed:
+Sign-off
+--------
+
+``signoff run signoff/qrd.toml --record`` in the run ended **SIGNOFF
+PASS**: 28 checks pass in all five modes at SS, TT and FF.  lock was not
+applicable there because the clean checkout had no lock folder beside it;
+``signoff run --only lock`` on ``main`` passes (2 of 2).  ``runs/signoff.csv``
+is the run's record.
 
 ::
 
-   PASS  size         2 of 2 items passed, 104 s
-   PASS  placement    4 of 4 items passed, 110 s
-   PASS  structure    7 of 7 items passed, 125 s
-   PASS  grid         7 of 7 items passed, 147 s
-   PASS  design       14 of 14 items passed, 177 s
-   PASS  frozen       4 of 4 items passed, 393 s
-   PASS  equiv        6 of 6 items passed, 398 s
-   PASS  lvs          7 of 7 items passed, 544 s
-   PASS  crossings    14 of 14 items passed, 709 s
-   PASS  macros       11 of 11 items passed, 1283 s
-   PASS  bench        16 of 16 items passed, 1283 s
-   PASS  rtl          7 of 7 items passed, 1448 s
-   PASS  coverage     3 of 3 items passed, 1503 s
-   PASS  parasitics   3 of 3 items passed, 1947 s
-   PASS  electrical   31 of 31 items passed, 1948 s
-   PASS  slack        90 of 90 items passed, 1954 s
-   PASS  corners      20 of 20 items passed, 1954 s
+   PASS  frozen       4 of 4 items passed, 526 s
+   PASS  equiv        6 of 6 items passed, 650 s
+   PASS  bench        16 of 16 items passed, 661 s
+   PASS  electrical   31 of 31 items passed, 686 s
+   PASS  slack        90 of 90 items passed, 701 s
+   PASS  lvs          7 of 7 items passed, 754 s
+   PASS  rtl          7 of 7 items passed, 1407 s
+   PASS  ir           2 of 2 items passed, 1742 s
+   PASS  routing      6 of 6 items passed, 1974 s
+   PASS  gatesim      24 of 24 items passed, 1984 s
+   PASS  drc          3 of 3 items passed, 2108 s
+   PASS  mutants      2 of 2 items passed, 2196 s
+   SIGNOFF PASS qrd: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-``[frozen]`` passed with keep = base_layers, pins, pin_order and outline
-against the rebuilt base, and equiv against release 1.2's synthesized
-netlist.
+``[frozen]`` with keep = base_layers, pins, pin_order and outline against
+the rebuilt base: 0 cells added, removed, resized or moved, 38 nets
+rerouted.  equiv passes against release 1.2's synthesized netlist, rtl and
+gatesim against release 1.2's RTL, and the router's count on the final
+database is 0.
+
+Figures
+-------
+
+=====================================  ================  ================
+Figure                                 Release 1.1       Release 1.2
+=====================================  ================  ================
+setup, func/bist/tap, SS               +14.9 ps          +14.9 ps
+setup, func/bist/tap, TT / FF          +121.4 / +175.4   +121.4 / +175.4
+setup, shift/capture, SS               +355.3 ps         +355.3 ps
+hold, every mode, SS                   +4.8 ps           +4.8 ps
+hold, every mode, TT                   +7.0 ps           +6.9 ps
+hold, every mode, FF                   +5.8 ps           +5.8 ps
+worst slew, SS                         299.8 ps          see below
+clock-pin slew, TT                     31.7 ps           31.7 ps
+port registers from the mean, SS       42.7 ps           42.7 ps
+static drop VDD                        1.41%             1.41%
+power, workload at TT                  70.3 mW           70.3 mW
+placed cells (sign-off's count)        77,288            77,288
+cells at synthesis                     73,559            73,542
+cell area                              10,367.4 um2      10,367.4 um2
+wire length                            474,120 um        474,474 um
+DRC judged / stock markers             0 / 60,712        0 / 60,721
+=====================================  ================  ================
+
+No figure moved by more than 2%.  Hold at TT reads +6.9 ps, as in the
+rehearsal; release 1.1's record gives +7.0 ps.  The wire length grew by
+354 um (0.07%), the patch's wires.  Cells at synthesis are release 1.2's
+netlist (17 fewer cells than release 1.1's).  electrical passes with no
+pin over its slew or capacitance limit; this run wrote no list of the
+worst slew outside the patched nets, whose worst is 83.0 ps.  Every other
+net, cell and wire is release 1.1's, whose worst slew was 299.8 ps at SS.
 
 The change
 ----------

@@ -9,11 +9,11 @@ qrd,core_area_um2,27968.5
 qrd,die_area_um2,29524.5
 qrd,excepted_endpoints,2500
 qrd,exceptions,18
-qrd,hold_slack_ns,0.004817
+qrd,hold_slack_ns,0.00483
 qrd,max_delays_ns,10.941
 qrd,period_ns,0.941
-qrd,power_mw,70.3315
-qrd,setup_slack_ns,0.014945
-qrd,synth_cells,73559
+qrd,power_mw,70.3326
+qrd,setup_slack_ns,0.014942
+qrd,synth_cells,73542
 qrd,timed_endpoints,87043
-qrd,wire_length_um,474120
+qrd,wire_length_um,474474

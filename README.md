@@ -10,44 +10,33 @@ macro and a 256-entry parameter queue in two 128x64 macros.  The block is
 one flat level in ASAP7 at 1.0625 GHz (941 ps at SS), with full scan,
 March C- memory BIST on all 11 macros and an IEEE 1149.1-style TAP.
 
-![routed layout](runs/release-1.1.png)
+![routed layout](runs/release-1.2.png)
 
-The picture is the final database of release 1.1 (cells coloured by
-unit, macros grey, spare islands framed in black): the L-shaped die with
+The picture is the final database of release 1.2 (cells coloured by
+unit, macros grey, spare islands framed in black, the patched nets in
+red): the L-shaped die with
 the register file's notch at the top right, the matrix macros in mirrored
 pairs wrapping the inside corner, and the parameter macros on the bottom
 edge.
 
 ## Targets and results
 
-**Release 1.1 is commit `cb1d657`, the latest release signed off.**  One
-`make -j4 signoff THREADS=8` from a clean checkout of that commit, into an
-empty build folder, ran to GDS, the hand-off views and the project's own
-checks, and ended in **SIGNOFF PASS**: `signoff run signoff/qrd.toml
---record` passes 29 checks in all five modes at SS, TT and FF, with 5 not
-applicable (antenna, rebuilt, levels, faults, record), and every own check
-passed (record `runs/release-1.1.rst`).  The table below comes from that
-run.  Release 1.1 is release 1.0's RTL, synthesized to the same netlist,
-with 67 islands of spare cells for metal-only changes (804 cells) on
-release 1.0's outline, pins and bump position.
+**Release 1.2 is commit `60705ea`, the latest release signed off.**  It
+drops ops with any of the reserved bits 11:4 set and reads IDCODE version
+2 (0x2000_D001), made in metal alone on release 1.1's base layers with 19
+spare cells and new wiring on M1 to M7.  One `make -j4 signoff THREADS=8
+CPUS=7-14` from a clean checkout of that commit, into an empty build
+folder, rebuilt release 1.1's base from `cb1d657` (equal to its
+checksums), patched and routed it, and ended in **SIGNOFF PASS**:
+`signoff run signoff/qrd.toml --record` passes 28 checks in all five modes at SS, TT and FF, with lock, antenna, rebuilt, levels, faults and record not applicable (lock because the clean checkout had no lock folder beside it; the same check passes on `main`), and every own check passed (record `runs/release-1.2.rst`, `runs/signoff.csv`).  No
+cell was added, removed, resized or moved, 38 nets were rerouted, and 13
+masks change (M1 to M7, V1 to V6).  The patched paths have +54.6 ps of
+setup at SS and +47.7 ps of hold at FF.  Against release 1.1, hold at TT reads +6.9 ps for +7.0 and the wire length grew by 354 um (0.07%); every other figure is equal.
 
-**Release 1.2 is not signed off yet.**  It drops ops with any of the
-reserved bits 11:4 set and reads IDCODE version 2 (0x2000_D001), made with
-19 spare cells and new wiring on release 1.1's base layers.  Its release
-run, one `make -j4 signoff THREADS=8 CPUS=7-14` from a clean checkout of
-commit `60705ea` into an empty build folder, started at 11:39 on
-2026-12-26 and had not ended when this README was written; its record so
-far is `runs/release-1.2.rst`.  In it, release 1.1's base rebuilt from
-`cb1d657` equalled release 1.1's checksums; the equivalence run found the
-six changed registers; the patch used 19 spare cells with no cell added,
-removed, resized or moved; the 38 patched nets routed with 0 violations
-and 0 violations at them in the router's rule check of the spliced
-database; and the patched paths have +54.6 ps of setup at SS and +47.7 ps
-of hold at FF.  A `signoff run` started by hand on that run's final
-database, beside it, passed every check that had ended by then (listed
-in the record).  The rehearsal of the flow on release 1.1's own database
-is `runs/patch-trial.rst`, where the router's corner spacings to held nets
-were found and mended (`60705ea`).
+**Release 1.1 is commit `cb1d657`** (`runs/release-1.1.rst`), with the
+spare cells on release 1.0's RTL.  The table below comes from release
+1.1's run; release 1.2's figures beside release 1.1's are in
+`runs/release-1.2.rst`.
 
 **Release 1.0 is commit `bb98fc9`** (`runs/release-1.0.rst`), without
 spare cells.  Releases 1.0 and 1.1 are rebuilt as described under "Building and
@@ -170,12 +159,6 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and cause, or is
 the next release's):
 
-- Release 1.2's release run had not ended when this README was written,
-  so release 1.2 is not signed off and review rows E3 to E5 and F1 to F5
-  stay open (`doc/design_review.rst`).  The rehearsal's 10 corner spacings
-  between patched and held nets (`patch_spacing` in `signoff/pending`) are
-  mended at `60705ea`: on a trial route sign-off's routing, drc and
-  frozen checks passed (`runs/patch-trial.rst`).
 - The placed size is 77,288 cells against the requirements' 48,000
   instances: the parameter unit and the lane are about twice their planned
   size, so the specification corrects the plan to about 76,000 placed cells
@@ -242,9 +225,11 @@ from a fresh clone with its build folder linked to an empty folder, at
     ln -sfn /path/to/empty/folder build
     make -j4 signoff THREADS=8
 
-Release 1.2 is built the same way from its own commit; its `make signoff`
-takes release 1.1's tree from the repository's history by itself, so the
-clone must hold that history.
+Release 1.2 is built the same way from its own commit, `60705ea`; its
+`make signoff` takes release 1.1's tree from the repository's history by
+itself, so the clone must hold that history.  It took 6 h 8 min on this machine (11:39 to 17:47): 3 h 26 min
+for the base, 55 min for the patch's route (28 GB at its peak), and the
+rest in the views, the activity replay, the own checks and `signoff`.
 
 A stage is redone when the content of its inputs changes.  `make -j4
 signoff THREADS=8` took 4 h 35 min for release 1.1: 1 h 21 min in
