@@ -123,6 +123,10 @@ Closed:
   each one `make signoff` from an empty build folder, SIGNOFF PASS, with
   its record, views and own checks (`runs/release-1.0.rst`,
   `runs/release-1.1.rst`).
+- Release 1.2 at commit `60705ea`: one `make signoff` from an empty build
+  folder with release 1.1's base rebuilt, SIGNOFF PASS, with its record,
+  mask list and patched paths (`runs/release-1.2.rst`); review rows E3 to
+  E5 and F1 to F5 are closed.
 - Release 1.2's change, specified before the RTL (`doc/interface.rst`,
   Decoded ops and Ordering where requests meet; `doc/specification.rst`,
   Changes in release 1.2), in the model, the RTL and the bench.  The
