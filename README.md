@@ -35,8 +35,9 @@ setup at SS and +47.7 ps of hold at FF.  Against release 1.1, hold at TT reads +
 
 **Release 1.1 is commit `cb1d657`** (`runs/release-1.1.rst`), with the
 spare cells on release 1.0's RTL.  The table below comes from release
-1.1's run; release 1.2's figures beside release 1.1's are in
-`runs/release-1.2.rst`.
+1.2's run, except where a row names release 1.1: those figures belong to
+the base layers, which release 1.2 keeps.  Release 1.2's figures beside
+release 1.1's are in `runs/release-1.2.rst`.
 
 **Release 1.0 is commit `bb98fc9`** (`runs/release-1.0.rst`), without
 spare cells.  Releases 1.0 and 1.1 are rebuilt as described under "Building and
@@ -44,27 +45,27 @@ testing".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, with OCV | setup +14.9 ps at SS in func, bist and tap; +355.3 ps in shift and capture at 10 ns | release 1.1 |
-| Hold | no negative slack at SS and FF | +4.8 ps at SS, +7.0 ps at TT and +5.8 ps at FF in every mode | release 1.1 |
-| Scan | 12 chains within 8 flops, no hop over 80 um but across the notch | 12 chains of 676 to 677 stages, the TDO chain 676.5, the 67 spare flops included; longest hop 49.1 um; 9 lockup latches; shift simulation passes on all 12 | release 1.1 |
-| Spare cells | about 70 islands, every functional cell within 25 um of each kind | 67 islands, 804 cells (1.0% of the placed cells); farthest functional cell 22.8 um | release 1.1 |
-| Throughput | at most 400 cycles per matrix | 369 | release 1.1 (bench) |
-| Rotation loop | at most 20 cycles | 20 | release 1.1 (bench) |
-| BIST time | within 3,000 core cycles | 2,565 on the final netlist | release 1.1 (own BIST simulation) |
-| BIST fault report | macro and address of an injected fault | stuck-at 0 and 1, CFin and CFid each reported with their macro and address on the final netlist | release 1.1 |
-| Size | about 73,000 cells at synthesis and 76,000 placed (corrected from 48,000 placed instances after the first synthesis) | **77,288 cells** placed in sign-off's count, 804 of them spares (73,559 at synthesis), 11 macros | release 1.1 |
-| Outline | 2:1, top-right third by half notched, 54% at the start | 243.0 x 121.5 um die (29,524.5 um2, goal 29,620), 81.0 x 60.75 um notch; 54.4% at the floorplan; pins and outline equal to release 1.0's | release 1.1 |
-| Utilization of the L | at most 70% placed | 57.1% placed (taps counted, fill aside) | release 1.1 |
-| SLVT share | at most 25% of cells | 0.22% (169 cells, 67 of them spare buffers) | release 1.1 |
-| Clock-pin slew | at most 60 ps at TT | 31.7 ps | release 1.1 |
-| Port registers from the mean arrival | 5% of the period (47 ps) | 42.7 ps at SS | release 1.1 |
-| Routing | M1 to M7, no overflow, clean | no overflow at global route; 0 violations after detailed route and after the ECO, nothing above M7 | release 1.1 |
-| DRC, LVS | kit deck, no class beyond a stock block's | 0 judged violations; 0 shorts, 0 of 77,327 nets open (traced) | release 1.1 |
-| Static IR drop | at most 2.4% at the workload's power | 1.41% VDD, 1.22% VSS at 70.3 mW | release 1.1 |
-| Power | | 70.3 mW at TT on the workload, 36.6 mW of it the macros; scan shift 7.18 mW with simulated random shift data | release 1.1 |
-| Electrical | Liberty's slew and capacitance | 0 pins over; worst slew 299.8 ps at SS (limit 320) | release 1.1 |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | release 1.1 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | release 1.1 |
+| Clock | 941 ps at SS, 0.63 V, 100 C, with OCV | setup +14.9 ps at SS in func, bist and tap; +355.3 ps in shift and capture at 10 ns; +54.6 ps through the patch | release 1.2 |
+| Hold | no negative slack at SS and FF | +4.8 ps at SS, +6.9 ps at TT and +5.8 ps at FF in every mode; +47.7 ps at FF through the patch | release 1.2 |
+| Scan | 12 chains within 8 flops, no hop over 80 um but across the notch | 12 chains of 676 to 677 stages, the TDO chain 676.5, the 67 spare flops included; longest hop 49.1 um; 9 lockup latches; chain check and shift simulation pass on release 1.2's final netlist | release 1.2 (own checks; chains as release 1.1) |
+| Spare cells | about 70 islands, every functional cell within 25 um of each kind | 67 islands, 804 cells (1.0% of the placed cells), 19 used by release 1.2; the unused ones leave 43.7 um for buffers and 44.5 um for SLVT buffers (over the 25 um, see open items), 22.8 um at most for the other kinds | release 1.2 (spare check notes) |
+| Throughput | at most 400 cycles per matrix | 369 | release 1.2 (bench) |
+| Rotation loop | at most 20 cycles | 20 | release 1.2 (bench) |
+| BIST time | within 3,000 core cycles | 2,565 on the final netlist | release 1.2 (own BIST simulation) |
+| BIST fault report | macro and address of an injected fault | stuck-at 0 and 1, CFin and CFid each reported with their macro and address on the final netlist | release 1.2 (gatesim) |
+| Size | about 73,000 cells at synthesis and 76,000 placed (corrected from 48,000 placed instances after the first synthesis) | **77,288 cells** placed in sign-off's count, 804 of them spares (73,542 at synthesis of release 1.2's RTL), 11 macros | release 1.2 |
+| Outline | 2:1, top-right third by half notched, 54% at the start | 243.0 x 121.5 um die (29,524.5 um2, goal 29,620), 81.0 x 60.75 um notch; 54.4% at the floorplan; pins and outline equal to release 1.1's ([frozen]) | release 1.1 (floorplan); release 1.2 ([frozen]) |
+| Utilization of the L | at most 70% placed | 57.1% placed (taps counted, fill aside); no cell placed or moved in release 1.2 | release 1.1 |
+| SLVT share | at most 25% of cells | 0.22% (169 cells, 67 of them spare buffers); no cell swapped in release 1.2 | release 1.1 |
+| Clock-pin slew | at most 60 ps at TT | 31.7 ps | release 1.2 |
+| Port registers from the mean arrival | 5% of the period (47 ps) | 42.7 ps at SS | release 1.2 |
+| Routing | M1 to M7, no overflow, clean | 38 patched nets routed with 0 violations and 0 at patched nets in the spliced database's rule check; routing check passes; nothing above M7 changed | release 1.2 |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 judged violations (60,721 stock markers); lvs passes (traced) | release 1.2 |
+| Static IR drop | at most 2.4% at the workload's power | 1.41% VDD at 70.3 mW (release 1.2); 1.22% VSS (release 1.1) | release 1.2 |
+| Power | | 70.3 mW at TT on the workload; scan shift 7.18 mW with simulated random shift data | release 1.2 |
+| Electrical | Liberty's slew and capacitance | 0 pins over (release 1.2); worst slew 299.8 ps at SS (limit 320) in release 1.1, on wiring release 1.2 keeps; release 1.2's run lists no worst slew outside the patched nets (83.0 ps) | release 1.2 / 1.1 |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | release 1.2 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | release 1.2 |
 
 Release 1.0's figures, and the reason for each one that moved by more
 than 2%, are in `runs/release-1.1.rst`.
