@@ -164,6 +164,12 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and cause, or is
 the next release's):
 
+- Release 1.2's weaknesses (each in `signoff/pending`): the unused spare
+  buffers and SLVT buffers now leave functional cells up to 43.7 and
+  44.5 um away, over the 25 um target, since the islands beside the
+  `op_code` pins gave theirs; the run lists no worst slew outside the
+  patched nets; and signoff's lock check was not applicable in the clean
+  checkout (it passes on `main`).
 - The placed size is 77,288 cells against the requirements' 48,000
   instances: the parameter unit and the lane are about twice their planned
   size, so the specification corrects the plan to about 76,000 placed cells
