@@ -52,11 +52,17 @@ set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# rst_n is asynchronous, so it is bounded to one core cycle into its synchronizer
-# and, in test mode, where scan drives it past the synchronizer, into every register
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-# an asynchronous input has no hold relation to clk, the bound above stays
-set_false_path -hold -from [get_ports rst_n]
+if {$has_tck} {
+  # in func, bist and tap rst_n is asynchronous: bounded to one core cycle into
+  # its synchronizer, with no hold relation to clk
+  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+} else {
+  # in shift and capture the synchronizer is bypassed and scan drives rst_n into
+  # every register with a reset, so it is a scan input with the scan budget
+  set_input_delay {*}$outside -max $scan_budget [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+}
 
 if {$has_tck} {
   # TAP, against the TCK pin
