@@ -5,14 +5,12 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 THREADS ?= 8
-ECO := build/eco
-FINAL := $(ECO)/7_final
+FINAL := $(BUILD)/6_final
 CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
 PYTHON ?= python3
 
 include flow/config.mk
-include flow/base.mk
 
 design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d$(1)))')
 RTL_FILES := $(call design_field,["files"])
@@ -240,8 +238,8 @@ $(BUILD)/5_2_route.odb: | $(GRT_REPORTS)
 grt-reports: $(GRT_REPORTS)
 
 # switching activity for power: the bench's workload run, replayed on a
-# netlist whose names the database shares (the final one of a metal-only
-# release), and random data shifted through the final chains
+# netlist whose names the database shares (the final one), and random data
+# shifted through the final chains
 WORKLOAD_NETLIST ?= $(FINAL).v
 WORKLOAD_ACTIVITY := $(BUILD)/activity/workload.saif
 SHIFT_ACTIVITY := $(BUILD)/activity/shift.saif
@@ -265,7 +263,7 @@ activity: $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY)
 
 # static drop, fed at the sign-off configuration's points, at placement in
 # the flow (with WORKLOAD_NETLIST set to the synthesized netlist) and on the
-# patched final database at sign-off
+# final database at sign-off
 IR_SETTINGS := SUPPLY_VOLTAGE BUMP_PITCH BUMP_ORIGIN BUMP_SIZE M8_RESISTANCE M9_RESISTANCE MACRO_POWER_MW \
 	ACTIVITY_SCOPE ACTIVITY_MIN_ANNOTATED
 export $(IR_SETTINGS)
@@ -282,7 +280,7 @@ $(REPORTS)/ir_$(2).txt: $(STAMPS)/ir_$(2) $(MACRO_POWER_VIEWS) $(LIBS_TT)
 	grep -E "^activity|Net|Worstcase IR|Percentage" $$@
 endef
 $(eval $(call ir_stage,$(BUILD),3_2_place))
-$(eval $(call ir_stage,$(ECO),7_final))
+$(eval $(call ir_stage,$(BUILD),6_final))
 
 # layout picture: cells coloured by unit, macros, pins and the outline
 $(REPORTS)/3_2_place.png: $(BUILD)/3_2_place.odb flow/layout_dump.py flow/layout_image.py eco/wires.py
@@ -292,13 +290,6 @@ $(REPORTS)/3_2_place.png: $(BUILD)/3_2_place.odb flow/layout_dump.py flow/layout
 $(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/layout_dump.py flow/layout_image.py
 	$(PIN) openroad -python -exit flow/layout_dump.py $< $(BUILD)/6_final.shapes > $(LOGS)/layout_dump_final.log
 	LAYOUT_DUMP=$(BUILD)/6_final.shapes LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
-
-# the patched release with its patched nets drawn
-$(REPORTS)/7_final.png: $(FINAL).odb $(ECO)/patched_nets.txt flow/layout_dump.py flow/layout_image.py eco/wires.py
-	@mkdir -p $(REPORTS) $(LOGS)
-	LAYOUT_NETS=$(ECO)/patched_nets.txt $(PIN) openroad -python -exit flow/layout_dump.py $< $(FINAL).shapes \
-	  > $(LOGS)/layout_dump_7_final.log
-	LAYOUT_DUMP=$(FINAL).shapes LAYOUT_PNG=$@ klayout -zz -r flow/layout_image.py
 
 # the IR stage waits for the workload's simulated activity, about 20 minutes,
 # so it runs with sign-off and stays out of the reports that CI builds
@@ -333,7 +324,7 @@ check-scan: $(CHECK_ODB)
 check-cells: $(CHECK_ODB)
 	$(PIN) openroad -python -exit scripts/check_cells.py $(CHECK_ODB)
 
-# from release 1.2 on, the spare check takes the patch's list of the spares
+# a metal-only release gives the spare check its patch's list of the spares
 # that it used
 SPARES_USED ?=
 check-spares: $(CHECK_ODB)
@@ -345,7 +336,8 @@ check-spares-removed: $(CHECK_ODB)
 	$(PIN) openroad -python -exit tests/spares/remove_island.py $(CHECK_ODB) $(BUILD)/spares_removed.odb
 	! $(PIN) openroad -python -exit scripts/check_spares.py $(BUILD)/spares_removed.odb $(if $(SPARES_USED),--used $(SPARES_USED))
 
-# and on a copy of the patch's list without its first cell
+# and, in a metal-only release, on a copy of the patch's list without its
+# first cell
 check-spares-unlisted: $(CHECK_ODB) $(SPARES_USED)
 	@test -n "$(SPARES_USED)" || { echo "FAIL  no list of used spares given (SPARES_USED)"; exit 1; }
 	awk 'NR != 2' $(SPARES_USED) > $(BUILD)/spares_used_short.tsv
@@ -357,11 +349,29 @@ check-scan-power: $(CHECK_ODB) $(MACRO_POWER_VIEWS) $(LIBS_TT) $(WORKLOAD_ACTIVI
 
 .PHONY: check-scan check-cells check-spares check-spares-removed check-spares-unlisted check-scan-power
 
+# hold from rst_n in shift and capture, where scan drives it past its
+# synchronizer: on placement estimates in CI, and on the final layout's SPEF
+# at sign-off, where the slack is judged too
+RESET_HOLD_SPEF ?=
+reset_hold = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(RESET_HOLD_SPEF) $(1) \
+	$(PIN) openroad -exit -no_init -threads 1 scripts/check_reset_hold.tcl
+check-reset-hold: $(CHECK_ODB) $(RESET_HOLD_SPEF) $(LIBS_SS) $(LIBS_FF)
+	$(call reset_hold,)
+
+# and it must fail with the hold from rst_n cut in every mode
+check-reset-hold-cut: $(CHECK_ODB) $(RESET_HOLD_SPEF) $(LIBS_SS) $(LIBS_FF) tests/reset/hold_cut.sdc
+	@mkdir -p $(BUILD)
+	@$(call reset_hold,CHECK_EXTRA_SDC=tests/reset/hold_cut.sdc) > $(BUILD)/reset_hold_cut.log 2>&1; \
+	status=$$?; cat $(BUILD)/reset_hold_cut.log; \
+	test $$status = 1 && grep -Eq "^FAIL  capture ff: 0 of [1-9][0-9]* endpoints have a hold check" $(BUILD)/reset_hold_cut.log
+
+.PHONY: check-reset-hold check-reset-hold-cut
+
 # netlist simulations: scan shift through every chain, four-state reset, BIST
 # with injected faults
 SIM_NETLIST ?= $(FINAL).v
-# the chains as stitching wrote them, in the base of a metal-only release
-SIM_CHAINS ?= $(BASE_FLOW)/reports/scan_chains.json
+# the chains as stitching wrote them
+SIM_CHAINS ?= $(REPORTS)/scan_chains.json
 sim-scan: $(SIM_NETLIST) $(SIM_CHAINS)
 	$(PIN) tests/scan/scan_sim.py $(SIM_NETLIST) $(SIM_CHAINS)
 
@@ -395,20 +405,19 @@ mutants-new-logic: $(MUTANTS_NEW_LOGIC)
 # and netlist, each logged under build/checks, then every check of signoff.
 # A failed own check does not stop the others or signoff, but fails the target.
 # The worst paths are printed for the record and take no part in the verdict
-OWN_CHECKS := check-floorplan check-scan check-cells check-spares check-spares-removed check-spares-unlisted \
-	sim-scan sim-reset sim-bist check-views check-scan-power check-base-changed mask-list check-masks-moved \
-	compare-views check-views-moved mutants-new-logic
+OWN_CHECKS := check-floorplan check-scan check-cells check-spares check-spares-removed \
+	check-reset-hold check-reset-hold-cut sim-scan sim-reset sim-bist check-views check-scan-power mutants-new-logic
 own_checks = for check in $(1); do \
 	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(FINAL).odb FLOORPLAN_ODB=$(FINAL).odb \
-	      FLOORPLAN_START=$(BASE_FLOW)/2_1_floorplan.odb SPARES_USED=$(ECO)/spares_used.tsv \
+	      RESET_HOLD_SPEF=$(VIEWS)/$(TOP).spef \
 	      > build/checks/$$check.log 2>&1; then echo "own check $$check: pass"; \
 	  else echo "own check $$check: FAIL (build/checks/$$check.log)"; fi; \
 	done
 
 # the activity and the IR stage are prerequisites, so that make -j builds
 # them beside the flow
-signoff: $(FINAL).gds $(REPORTS)/7_final.png macro-views views $(REPORTS)/ir_7_final.txt \
-	  $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY) patch-timing $(MUTANTS_NEW_LOGIC)
+signoff: $(FINAL).gds $(REPORTS)/6_final.png macro-views views $(REPORTS)/ir_6_final.txt \
+	  $(WORKLOAD_ACTIVITY) $(SHIFT_ACTIVITY) $(MUTANTS_NEW_LOGIC)
 	@mkdir -p build/checks
 	@rm -f build/checks/*.log
 	@$(call own_checks,$(OWN_CHECKS)) | tee build/checks/summary.txt
@@ -426,7 +435,8 @@ ci-bench:
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-ci-flow: place reports check-floorplan check-scan check-cells check-spares check-spares-removed macro-views
+ci-flow: place reports check-floorplan check-scan check-cells check-spares check-spares-removed \
+	check-reset-hold check-reset-hold-cut macro-views
 	signoff run signoff/qrd.toml --early $(BUILD)/3_2_place.odb --out build/signoff-early
 
 ci: ci-bench ci-model ci-flow
@@ -474,5 +484,3 @@ release-pins: $(RELEASE_ODB)
 	RELEASE_NAME="the final database of release 1.0 (commit bb98fc9)" \
 	$(PIN) openroad -exit -no_init -threads 1 scripts/release_pins.tcl
 .PHONY: release-pins
-include eco/patch.mk
-include eco/views.mk

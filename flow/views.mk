@@ -65,14 +65,15 @@ $(lastword $(SCAN_TABLES)): $(firstword $(SCAN_TABLES)) ;
 
 # spare islands with their cells, as the spare check finds them
 SPARE_TABLE := $(VIEWS)/$(TOP)_spares.csv
-VIEWS_SPARES_USED ?= $(ECO)/spares_used.tsv
+# a metal-only release names its patch's list of used spares
+VIEWS_SPARES_USED ?=
 $(VIEWS_STAMPS)/spares: $(VIEWS_ODB) $(VIEWS_SPARES_USED) FORCE
 	@flow/stamp.sh $@ $(VIEWS_ODB) $(VIEWS_SPARES_USED) scripts/check_spares.py scripts/check_report.py \
 	  scripts/spare_naming.py flow/spare_names.txt "$(OPENROAD_VERSION)" $(call settings,SPARE_CELLS SPARE_TIE SPARE_REACH)
 
 $(SPARE_TABLE): $(VIEWS_STAMPS)/spares
 	@mkdir -p $(VIEWS_LOGS)
-	$(PIN) openroad -python -exit scripts/check_spares.py $(VIEWS_ODB) --table $@ --used $(VIEWS_SPARES_USED) \
+	$(PIN) openroad -python -exit scripts/check_spares.py $(VIEWS_ODB) --table $@ $(if $(VIEWS_SPARES_USED),--used $(VIEWS_SPARES_USED)) \
 	  > $(VIEWS_LOGS)/spares.log 2>&1 || { grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_LOGS)/spares.log; exit 1; }
 	@tail -1 $(VIEWS_LOGS)/spares.log
 
@@ -108,6 +109,19 @@ check-pin-order: $(VIEWS)/$(TOP).lef $(PIN_ORDERS)
 check-liberty: $(VIEWS)/$(TOP).lef $(TIMING_VIEWS)
 	$(PYTHON) scripts/check_liberty.py constraints $^
 
-check-views: check-sdc check-pin-order check-liberty
+# and the check must fail on a capture model written with the hold from rst_n
+# cut, as the port constraints once cut it in every mode
+VIEWS_CUT := $(VIEWS)/hold_cut
+$(eval $(call view_rule,liberty_capture_ff_hold_cut,liberty,ff,\
+	constraints/capture.sdc constraints/views.sdc tests/reset/hold_cut.sdc,$(VIEWS_CUT)/$(TOP)_capture_ff.lib,\
+	$(VIEWS)/$(TOP).spef $(SDC_SHARED) tests/reset/hold_cut.sdc,capture))
 
-.PHONY: views check-sdc check-pin-order check-liberty check-views
+check-liberty-hold-cut: $(VIEWS)/$(TOP).lef $(VIEWS_CUT)/$(TOP)_capture_ff.lib
+	@if $(PYTHON) scripts/check_liberty.py constraints $^ > $(VIEWS_CUT)/check.log; then \
+	  cat $(VIEWS_CUT)/check.log; echo "the arc check passed a model without a hold arc on rst_n"; exit 1; fi
+	@grep -E "^(FAIL|[0-9]+ passed)" $(VIEWS_CUT)/check.log
+	@grep -q "^FAIL  $(TOP)_capture_ff.lib: every input with a setup arc has a hold arc.*without: rst_n" $(VIEWS_CUT)/check.log
+
+check-views: check-sdc check-pin-order check-liberty check-liberty-hold-cut
+
+.PHONY: views check-sdc check-pin-order check-liberty check-liberty-hold-cut check-views

@@ -17,6 +17,14 @@ NO_ARCS = [
      "the test clock mux feeds the TAP from clk while test_mode is 1"),
 ]
 
+# inputs with a setup arc and no hold arc, each for a written reason, in the
+# modes whose constraints hold the condition's port at that value. Every
+# other input with a setup arc must have a hold arc as well
+NO_HOLD = [
+    ("rst_n", ("test_mode", "0"),
+     "asynchronous while test_mode is 0: bounded to one period into its synchronizer, hold cut"),
+]
+
 
 class Group:
     def __init__(self, kind, names):
@@ -128,14 +136,22 @@ def cell_pins(library, cell):
     return pins
 
 
+def constraint_kinds(pin):
+    kinds = set()
+    for timing in pin["timings"]:
+        match = CONSTRAINT_TYPES.match(timing.attributes.get("timing_type", ["combinational"])[0])
+        if match:
+            kinds.add(match.group(1))
+    return kinds
+
+
 def with_arcs(pins):
     found = set()
     strays = set()
     for name, pin in pins.items():
+        if pin["direction"] == "output" or (pin["direction"] == "input" and constraint_kinds(pin)):
+            found.add(name)
         for timing in pin["timings"]:
-            kind = timing.attributes.get("timing_type", ["combinational"])[0]
-            if pin["direction"] == "output" or (pin["direction"] == "input" and CONSTRAINT_TYPES.match(kind)):
-                found.add(name)
             for related in " ".join(timing.attributes.get("related_pin", [])).split():
                 members = [related] if related in pins else [bit for bit in pins if bit.startswith(related + "[")]
                 found.update(members)
@@ -237,5 +253,24 @@ for path in lib_paths:
     stale = [name for name in pins if name in arcs and name in reasons]
     check(not stale, f"{label}: no port given a reason has arcs"
           + (f" (has: {ranges(stale)})" if stale else ""))
+
+    # inputs timed for setup are timed for hold too, but for a written reason
+    hold_reasons = {}
+    for ports, condition, reason in NO_HOLD:
+        if condition is None or held.get(condition[0], (None,))[0] == condition[1]:
+            for name in expand(ports):
+                hold_reasons[name] = reason
+    setup_only = sorted(name for name, pin in pins.items() if pin["direction"] == "input"
+                        and constraint_kinds(pin) == {"setup"})
+    for reason in sorted(set(hold_reasons.values())):
+        note(f"{label}: {ranges([name for name in hold_reasons if hold_reasons[name] == reason])} "
+             f"without a hold arc: {reason}")
+    unreasoned = [name for name in setup_only if name not in hold_reasons]
+    check(not unreasoned, f"{label}: every input with a setup arc has a hold arc"
+          + (f", but for a written reason (without: {ranges(unreasoned)})" if unreasoned else
+             f" ({len(setup_only)} without, each with a reason)"))
+    held_anyway = sorted(name for name in hold_reasons if "hold" in constraint_kinds(pins.get(name, {"timings": []})))
+    check(not held_anyway, f"{label}: no input given a reason to have no hold arc has one"
+          + (f" (has: {ranges(held_anyway)})" if held_anyway else ""))
 
 finish()

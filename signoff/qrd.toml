@@ -2,11 +2,8 @@ include = "signoff/qrd.limits.toml"
 design = "design.json"
 patience = 3
 
-# release 1.2 is the patched base; the changed points are listed with final
-# pointed at the base
 [vars]
-final = "build/eco/7_final"
-base = "build/base/tree/build/flow/6_final"
+final = "build/flow/6_final"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -33,13 +30,12 @@ sdc = ["constraints/shift.sdc", "constraints/ports.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc", "constraints/ports.sdc"]
 
-# release 1.2 changes metal and vias alone: the rebuilt base of release 1.1
-# (eco/release-1.1.sha256 holds its checksums) keeps its cells, places, fill,
-# pins and outline
+# release 1.0's die, rows and signal pins (scripts/release_pins.tcl), which
+# every later release keeps
 [frozen]
-start = "$base.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a metal-only change on release 1.1's base layers"
+start = "signoff/release-1.0-pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "integration placed release 1.0; later releases keep its outline and pins"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -67,9 +63,15 @@ reason = "both resets are asserted asynchronously and reach the logic only throu
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "tap_trst_n"]
+from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode the synchronizers are bypassed and scan drives both resets directly, timed as scan inputs"
+reason = "in test mode the core reset synchronizer is bypassed and scan drives rst_n into every register with a reset; the port constraints give it the scan inputs' budget of 40% of the period with a minimum of 0, from the scan inputs' reference"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the TAP runs on clk and its reset bypasses its synchronizer; the port constraints time tap_trst_n against clk with 40% of the period at most and 0 at least"
 
 [[crossing]]
 scheme = "synchroniser"
