@@ -186,12 +186,16 @@ a = 0, b not 0         ``a / |a|`` is taken as 1: ``ph = (2^18, 0)``
                        exactly and ``c = 0``, so ``s = conj(b) / rho`` and
                        ``r = (rho, 0)``
 a = 0 and b = 0        identity: ``c = 0x8000``, ``s = 0``, ``r = 0``
-a not 0, b = 0         ``c = 0x8000``, ``s = 0``, ``r = a``
+a not 0, b = 0         ``s = 0``; ``c = 0x8000`` and ``r = a``, except for
+                       some ``a`` where ``c`` is 0x7FFF and ``r`` is within
+                       1 LSB of ``a`` (``a = (-32768, -5000)`` gives
+                       ``c = 0x7FFF``, ``r = (-32767, -5000)``)
 =====================  =====================================================
 
-The third row follows from the algorithm and needs no special handling.
-For example ``a = 0`` and ``b = (4096, 0)`` give ``c = 0``,
-``s = (32767, 0)`` and ``r = (4096, 0)``.
+The third row takes no special path: the algorithm's rounding of ``c`` and
+``r`` gives it, so for some pivots ``c`` and ``r`` miss 0x8000 and ``a``
+by 1 LSB.  For the first row, ``a = 0`` and
+``b = (4096, 0)`` give ``c = 0``, ``s = (32767, 0)`` and ``r = (4096, 0)``.
 
 Lane update
 -----------
@@ -267,23 +271,29 @@ Accuracy
 
 The model's tests compare the parameter unit with double-precision
 floating point on 20,000 random pairs, whose parts are drawn at random
-magnitudes from 2^0 to 2^15, and on 676 corner pairs built from the
-values 0, 1, -1, 2, -2, 3, 181, 4096, -4096, 23170, 32767, -32767 and
--32768.  A run of
-200,000 random pairs gave the same bounds.
+magnitudes from 2^0 to 2^15, on 676 corner pairs built from the values 0,
+1, -1, 2, -2, 3, 181, 4096, -4096, 23170, 32767, -32767 and -32768, and on
+seven pairs near the bounds.  The largest errors come from a search,
+``python3 -m model.search_accuracy pairs --count 150000000 --jobs 3 --keep
+400 --rounds 500``: 150 million pairs of the tests' generator, then a climb
+from the 400 worst pairs of each output to neighbouring inputs.  A search
+cannot try every input, so these are the largest found, and the bounds are
+those figures rounded up.
 
 ========  ===========================  =============================
-Output    Largest error measured       Bound in the model's tests
+Output    Largest error found          Bound in the model's tests
 ========  ===========================  =============================
-c         1.00 LSB of Q1.15            1.0 LSB
-s         0.84 LSB of Q1.15            0.85 LSB
-r         0.96 LSB                     1.0 LSB
+c         1.048 LSB of Q1.15           1.05 LSB
+s         0.958 LSB of Q1.15           0.96 LSB
+r         1.066 LSB                    1.07 LSB
 lane      0.5 LSB (rounding only)      0.5 LSB
 ========  ===========================  =============================
 
 The errors of ``s`` and ``r`` are taken against the exact value clamped
 to the 16-bit range.  Over a whole matrix with a shift of 3, applying the
 rotations that the model sends, in floating point, to the scaled input
-gives ``Q^H A``, which differs from the model's R by at most 3.8 LSB, and
-its elements below the diagonal are within 3.6 LSB of zero.  The tests
-hold both to 6 LSB.
+gives ``Q^H A``.  Over 120,000 random matrices of uniform 16-bit parts with
+saturation on (``python3 -m model.search_accuracy matrices --count 120000
+--jobs 3``), it differed from the model's R by at most 5.63 LSB, and its
+elements below the diagonal were within 4.87 LSB of zero.  The tests hold
+both to 6 LSB on 20 matrices.

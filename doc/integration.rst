@@ -220,18 +220,24 @@ Clocks and resets
 ==============  ======================  ====================================
 Pin             Use                     Rule
 ==============  ======================  ====================================
-``clk``         core clock              941 ps in use and in BIST, 10 ns in
-                                        scan shift and capture
+``clk``         core clock              941 ps to 10 ns in use and in
+                                        BIST, 10 ns in scan shift and
+                                        capture
 ``tap_tck``     TAP clock               20 ns (50 MHz) at the fastest,
-                                        asynchronous to ``clk``
+                                        asynchronous to ``clk``; may stop
+                                        low in any state
 ``rst_n``       core reset, active low  at least 4 ``clk`` cycles
 ``tap_trst_n``  TAP reset, active low   at least 4 ``tap_tck`` cycles with
                                         ``tap_tck`` running
 ==============  ======================  ====================================
 
-Both resets may be asserted and released at any time.  Each is synchronized
-to its own clock by two flops, on assertion as well as release, and no ready
-or valid output is high while the logic behind it is in reset.  In test mode
+Both resets may be asserted and released at any time, except at power-up:
+``tap_tck`` then runs for at least 4 cycles with ``tap_trst_n`` low before
+``rst_n`` is released, because the TAP's power-up state can otherwise write
+MBIST_CTRL and start a BIST run ("Production test", Test-mode setup).  Each
+is synchronized to its own clock by two flops, on assertion as well as
+release, and no ready or valid output is high while the logic behind it is
+in reset.  In test mode
 both synchronizers are bypassed and the test clock mux feeds the TAP from
 ``clk``.  The exact edges are given in "QRD slot interface", section
 "Resets".

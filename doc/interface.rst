@@ -16,7 +16,7 @@ Ports
 =================  =====  =====  ==========================================
 Port               Dir    Width  Description
 =================  =====  =====  ==========================================
-clk                in     1      core clock, 941 ps
+clk                in     1      core clock, 941 ps to 10 ns
 rst_n              in     1      core reset, active low, any length of at
                                  least 4 ``clk`` cycles
 op_valid           in     1      decoded op offered
@@ -300,8 +300,11 @@ those of the first miscompare in time; where several macros miscompare in
 the same cycle, the lowest macro number is reported.
 
 A rising edge of the request, seen by the core since its own reset ended,
-makes the state waiting.  From then no START op is accepted or leaves the
-op queue.  BIST starts once every slot is idle and both output queues are
+makes the state waiting.  Let edge r be the first rising edge of ``clk``
+that samples the request high (one edge later when it changes in the
+synchronizer's setup window).  ``op_ready`` goes low right after edge r+2,
+and no START takes a slot after edge r+2.  From then no START op is
+accepted or leaves the op queue.  BIST starts once every slot is idle and both output queues are
 empty.  It runs March C- over every macro at once, with a solid and then a
 checkerboard background, and takes 2,560 core cycles.  While it runs,
 ``op_ready`` and ``opnd_ready`` are low.  The state is then done until the
@@ -323,10 +326,11 @@ Ordering where requests meet
 ===========================================  =================================
 Case                                         Outcome
 ===========================================  =================================
-START and its first beat in the same cycle   both accepted, beat goes to the
-                                             slot only if the slot was
-                                             already loading; otherwise it
-                                             waits
+START and its first beat in the same cycle   START accepted; the beat is
+                                             accepted only if a slot is
+                                             already loading, and then goes
+                                             to the oldest loading slot;
+                                             otherwise it waits
 two matrices loading                         the older slot takes the beats
 configuration beat inside a matrix           accepted, applies to the next
                                              matrix

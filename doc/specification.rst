@@ -165,8 +165,9 @@ Clocks
 =======  =========  ============  ============================================
 Clock    SDC name   Source port   Period
 =======  =========  ============  ============================================
-core     clk        clk           941 ps functional and BIST, 10 ns in scan
-                                  shift and capture
+core     clk        clk           941 ps to 10 ns functional and BIST
+                                  (timed at 941 ps), 10 ns in scan shift
+                                  and capture
 TAP      tck        tap_tck       20 ns, asynchronous to clk
 =======  =========  ============  ============================================
 

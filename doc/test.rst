@@ -161,7 +161,11 @@ One background takes 10 x 128 = 1,280 cycles, and both take 2,560.  The
 march on their own address range in 1,280 active cycles.  March C- detects
 all unlinked stuck-at, transition, address decoder and coupling faults
 (inversion, idempotent and state coupling), as summarized in
-"Fault Enhancement for Memory Testing", section VI, "March algorithm".
+"Fault Enhancement for Memory Testing", section VI, "March algorithm", with
+one exception: within one word, an idempotent coupling fault between two
+bits of equal parity that forces the aggressor's new value is not detected,
+because both backgrounds write such bits alike.  More backgrounds would not
+fit the 3,000-cycle limit.
 
 Collar pipeline
 ~~~~~~~~~~~~~~~
@@ -195,8 +199,9 @@ specification: ``u_matrix[s]`` is ``s``, ``u_pivot`` is SLOTS and
 the victim's, because March C- finds the fault when it reads the victim.
 
 The fail flags and the first-failure fields have no reset.  They are cleared
-only at the edge where a run starts, so a core reset after a run leaves them
-readable, and they never change while the state reads done.
+only at the edge where a run starts, and they never change while the state
+reads done.  They are kept through a core reset but read as zero, because
+the state is then idle.
 
 Sequencer states
 ~~~~~~~~~~~~~~~~
@@ -391,18 +396,22 @@ In functional use the chip must hold ``test_mode`` and ``scan_en`` low at
 all times, because the timing models and constraints of the functional
 modes take both as constants.  ``tap_trst_n`` is the chip's TAP reset when
 the block's TAP is on the chip's chain, and is held low otherwise.  The TAP
-reset acts through a synchronizer clocked by ``tap_tck``, so after power-up
-``tap_tck`` must run for at least 4 cycles with ``tap_trst_n`` low.  The TAP
-then rests in Test-Logic-Reset with MBIST_CTRL at 0 and ``tap_tdo`` low, and
-``tap_tck`` may stop.  Without those cycles the TAP keeps its power-up state,
-which cannot start BIST, because a run needs a request edge seen since the
-core reset ended, but leaves ``tap_tdo`` at an unknown level.
+reset acts through a synchronizer clocked by ``tap_tck``, at the third
+rising edge that samples ``tap_trst_n`` low, so after power-up ``tap_tck``
+must run for at least 4 cycles with ``tap_trst_n`` low before ``rst_n`` is
+released.  Until the TAP reset acts, the TAP runs from its power-up state,
+which can write MBIST_CTRL and so start a BIST run once the core is out of
+reset.  The TAP then rests in Test-Logic-Reset with MBIST_CTRL at 0 and
+``tap_tdo`` low.  ``tap_tck`` may stop low in any state; the TAP keeps its
+state and carries on when the clock runs again.  Without the reset cycles
+the TAP keeps its power-up state and ``tap_tdo`` is at an unknown level.
 
 Functional and BIST
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is held low for at least 4 ``clk`` cycles and released, and the
-TAP is reset as above.  A BIST run through the TAP then takes these steps:
+After power-up the TAP is reset as above while ``rst_n`` is low; ``rst_n``
+is held low for at least 4 ``clk`` cycles and released only after the TAP
+reset.  A BIST run through the TAP then takes these steps:
 
 #. Go from Test-Logic-Reset to Run-Test/Idle.  A 32-bit DR scan now reads
    IDCODE (``0x2000_D001``, or ``0x1000_D001`` before release 1.2), which
@@ -411,9 +420,9 @@ TAP is reset as above.  A BIST run through the TAP then takes these steps:
    request was already 1, scan 0 first so that the core sees an edge.
 #. Scan 0x9 into the instruction register and repeat 32-bit data scans of
    MBIST_STATUS until bits 1:0 read 10.  With the core idle, the run ends
-   2,564 ``clk`` cycles (2.41 us) after it starts, and the state reaches
-   the TAP within two TCK cycles and two ``clk`` cycles more, so a first
-   scan 3 us after the update reads done.  A state of 01 means the core
+   2,564 ``clk`` cycles (2.41 us at 941 ps) after it starts, and the state
+   reaches the TAP within two TCK cycles and two ``clk`` cycles more, so at
+   941 ps a first scan 3 us after the update reads done.  A state of 01 means the core
    still has matrices in flight, and the run starts once they are done.
 #. Bit 31 clear means that all 11 macros passed.  Otherwise bits 14:4 name
    every failing macro, bits 23:20 the macro of the first miscompare and

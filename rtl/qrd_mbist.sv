@@ -232,7 +232,8 @@ module qrd_mbist (
     end
   end
 
-  // fail data clears only when a run starts, so a core reset keeps it readable
+  // fail data clears only when a run starts; a core reset keeps it, but the
+  // status then reads it as zero, because the state is idle
   always_ff @(posedge clk) begin
     if (reset_n && run_start) begin
       first_valid <= 1'b0;

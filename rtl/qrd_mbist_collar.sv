@@ -89,7 +89,8 @@ module qrd_mbist_collar #(
     fail_addr <= check_addr_q;
   end
 
-  // the sticky flag has no reset, so a core reset after a run keeps its result
+  // the sticky flag has no reset and clears only when a run starts; a core
+  // reset keeps it, but the status then reads it as zero (state idle)
   always_ff @(posedge clk) begin
     if (run_start) begin
       fail <= 1'b0;
