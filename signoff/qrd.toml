@@ -31,9 +31,9 @@ name = "capture"
 sdc = ["constraints/capture.sdc", "constraints/ports.sdc"]
 
 # release 1.0's die, rows and signal pins (scripts/release_pins.tcl), which
-# every later release keeps
+# every later release keeps, taken by make from release 1.1's commit
 [frozen]
-start = "signoff/release-1.0-pins.def"
+start = "build/release-1.0-pins.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "integration placed release 1.0; later releases keep its outline and pins"
 
