@@ -8,23 +8,7 @@
 #   CHECK_SPEF       its parasitics; without them, placement estimates and
 #                    ideal clocks, and no slack is judged
 #   CHECK_EXTRA_SDC  constraints read after the mode's own (a bad input)
-set passes 0
-set failures 0
-
-proc check {condition message} {
-  if {$condition} {
-    incr ::passes
-    puts "ok    $message"
-  } else {
-    incr ::failures
-    puts "FAIL  $message"
-  }
-}
-
-proc finish {} {
-  puts "$::passes passed, $::failures failed"
-  exit [expr {$::failures ? 1 : 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc picoseconds {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]

@@ -1,20 +1,4 @@
-set passes 0
-set failures 0
-
-proc check {condition message} {
-  if {$condition} {
-    incr ::passes
-    puts "ok    $message"
-  } else {
-    incr ::failures
-    puts "FAIL  $message"
-  }
-}
-
-proc finish {} {
-  puts "$::passes passed, $::failures failed"
-  exit [expr {$::failures ? 1 : 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc milliwatts {watts} {
   return [format %.2f [expr {$watts * 1e3}]]
