@@ -5,8 +5,10 @@
 # timed in an OpenROAD session of its own, as sign-off times them.
 #
 #   CHECK_ODB        the database
-#   CHECK_SPEF       its parasitics; without them, placement estimates and
-#                    ideal clocks, and no slack is judged
+#   CHECK_SPEF       its parasitics; without them, placement estimates, and
+#                    no slack is judged
+#   CHECK_PROPAGATED 1 to propagate the clocks without a SPEF, on a database
+#                    with its clock tree; with a SPEF they always are
 #   CHECK_EXTRA_SDC  constraints read after the mode's own (a bad input)
 source [file join [file dirname [info script]] check_report.tcl]
 
@@ -38,7 +40,9 @@ if {![info exists ::env(CHECK_SESSION)]} {
     finish
   }
   if {$spef eq ""} {
-    puts "note  no SPEF: placement estimates with ideal clocks; hold slack is reported, not judged"
+    set clocks [expr {[info exists ::env(CHECK_PROPAGATED)] && $::env(CHECK_PROPAGATED) eq "1" ?
+      "propagated" : "ideal"}]
+    puts "note  no SPEF: placement estimates with $clocks clocks; hold slack is reported, not judged"
   }
   if {$extra ne ""} {
     puts "note  constraints read after each mode's: $extra"
@@ -84,9 +88,13 @@ foreach lib $::env(LIBS_[string toupper $corner]) {
 }
 read_db $::env(CHECK_ODB)
 set routed [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""}]
+set propagated [expr {$routed || ([info exists ::env(CHECK_PROPAGATED)] && $::env(CHECK_PROPAGATED) eq "1")}]
+# with the tree built, the port budgets count from the registers' mean arrival
+if {$propagated} {
+  set ::clock_tree_built 1
+}
 if {$routed} {
   read_spef $::env(CHECK_SPEF)
-  set ::clock_tree_built 1
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
@@ -95,7 +103,7 @@ read_mode_sdc $mode
 if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
 }
-if {$routed} {
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
