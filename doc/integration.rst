@@ -15,21 +15,22 @@ left edge.
 Views
 -----
 
-The layout of release 1.2 comes from the metal-only change on release
-1.1's final database (``make patch``), and ``make views`` writes every
-other view from the patched database (``build/eco/7_final.odb``, or the
-database named by ``VIEWS_ODB``) into ``build/views``.  Each view is
+The layout comes from the flow's final stage, and ``make views`` writes
+every other view from the final database (``build/flow/6_final.odb``, or
+the database named by ``VIEWS_ODB``) into ``build/views``.  Each view is
 written by an OpenROAD session of its own, and the rules are in
 ``flow/views.mk``.  ``make check-views`` then reads the constraints back
 beside the views alone and checks the pin orders against the abstract.
 It also fails a timing model with a signal port that has no arc, unless
 the port is a supply, is held by the mode's case analysis or is
-``tap_tck`` with ``test_mode`` held at 1 (``scripts/check_liberty.py``).
+``tap_tck`` with ``test_mode`` held at 1, and an input with a setup arc but
+no hold arc, unless it is ``rst_n`` with ``test_mode`` held at 0
+(``scripts/check_liberty.py``).
 
 ===============================  ==============================================  ===============================
 File                             Contents                                        Made by
 ===============================  ==============================================  ===============================
-``build/eco/7_final.gds``        layout, merged with the kit's cell layouts      ``make patch``
+``build/flow/6_final.gds``       layout, merged with the kit's cell layouts      ``make final``
 ``qrd.lef``                      abstract: pins, and a blockage over the L on    ``make views``,
                                  M1 to M9                                        ``flow/views.tcl`` (lef)
 ``qrd_MODE_CORNER.lib``          timing model of ``func``, ``shift`` or          ``make views``,
@@ -59,8 +60,6 @@ File                             Contents                                       
                                                                                  ``scripts/check_scan.py``
 ``qrd_spares.csv``               one row a spare cell: island, island centre     ``make views``,
                                  in um, cell name, kind and cell                 ``scripts/check_spares.py``
-``compare_release_1.1.txt``      the views above that must stay as in release    ``make compare-views``,
-                                 1.1, compared with that release's               ``scripts/compare_views.py``
 ===============================  ==============================================  ===============================
 
 The scan tables are described in "Production test", section "Scan chain
@@ -70,8 +69,7 @@ The spare table lists the 12 cells of every spare island (kinds ``inv``,
 ``buf``, ``nand2``, ``nor2``, ``xor2``, ``ao21``, ``oa21``, ``sdff``,
 ``buf_slvt``, ``hold1``, ``hold2`` and ``tie``).  It is the starting point of
 a metal-only change, and the islands are described in "Floorplan, clocks and
-power", section "Spare cells".  The table of release 1.2 still lists the
-cells that its change used, and ``build/eco/spares_used.tsv`` names them.
+power", section "Spare cells".
 
 Abstract and layout
 ~~~~~~~~~~~~~~~~~~~
@@ -108,7 +106,9 @@ analysis.  From release 1.2 on, ``op_code[11:4]`` carry arcs like the rest
 of ``op_code`` (section "Release 1.2").  In ``shift`` and
 ``capture`` the reset synchronizers are bypassed, so ``rst_n`` reaches the
 final gates of the ready and valid outputs directly and these outputs carry
-a combinational arc from ``rst_n``.
+a combinational arc from ``rst_n``, and ``rst_n`` carries setup and hold
+against ``clk`` into the registers; in ``func`` it carries setup alone,
+since its hold is cut there (section "Constraints").
 
 In ``shift`` every clock gate is held open by ``scan_en``, and the flops
 behind the gates (on ``scan_in[3]``, ``[6]`` and ``[11]``, ``scan_out[2]``,
@@ -159,16 +159,25 @@ budget after that point and may change no earlier than that point, since the
 minimum budget is 0.  An output budget is the time left for the path outside
 before the next such point.  The chip's figure for an interface thus
 includes the skew between its own clock and the block's mean arrival.  The
-scan and test pins count from the same point in ``shift`` and ``capture``,
-at 40% of the 10 ns period.  The timing models carry the block's clock
+scan and test pins and ``rst_n`` count from the same point in ``shift``
+and ``capture``, at 40% of the 10 ns period.  The timing models carry the block's clock
 latency inside their arcs, which refer to the ``clk`` pin, so chip-level
 timing with them needs no reference register.
 
 The TAP budgets count from the pin: from the ``tap_tck`` edge at its pin in
 ``func``, ``bist`` and ``tap`` (8 ns of the 20 ns period), and from the
 ``clk`` edge at its pin in ``shift`` and ``capture`` (4 ns), where the TAP
-runs on ``clk``.  ``rst_n`` is bounded to one ``clk`` period from the pin
-into the block whatever the clock latency, and has no hold requirement.
+runs on ``clk``.  ``rst_n`` follows the mode:
+
+- ``func``, ``bist`` and ``tap``: asynchronous, into the core reset
+  synchronizer.  It is bounded to one ``clk`` period from the pin into the
+  block whatever the clock latency, and has no hold requirement.
+- ``shift`` and ``capture``: the synchronizer is bypassed and ``rst_n``
+  acts on every register with a reset at the capturing edge, so it is a
+  scan input: it settles within 40% of the period after the reference
+  point and changes no earlier than that point, with setup and hold checked
+  as for ``scan_in``.  The written SDC of both modes and their timing models
+  carry both.
 
 Pin orders
 ~~~~~~~~~~
@@ -356,16 +365,18 @@ chip sees of the block: the outline, the signal pins with their edge,
 layer, order and place, the bump position and the views' names stay those
 of release 1.0.
 
-``make release-pins RELEASE_ODB=...`` writes release 1.0's die, rows,
-macros and signal pins from its final database (``scripts/release_pins.tcl``,
-into ``build/release-1.0-pins.def``).  In release 1.1 the sign-off
-configuration's ``[frozen]`` table compared the final database with that
-file, committed then as ``signoff/release-1.0-pins.def``,
-keeping ``pins``, ``pin_order`` and ``outline`` (die and core).  Because
-the file holds no standard cells, the check's figures of added cells and
-rerouted nets counted the whole design, and only its three items were
-judged.  In release 1.2 the table compares the patched database with
-release 1.1's rebuilt final database and keeps ``base_layers`` as well.
+Release 1.0's die, rows, macros and signal pins were written from its final
+database by ``scripts/release_pins.tcl`` (``make release-pins
+RELEASE_ODB=...``) and committed with release 1.1 as
+``signoff/release-1.0-pins.def``.  ``make signoff`` takes that file from
+release 1.1's commit into ``build/release-1.0-pins.def``, and the sign-off
+configuration's ``[frozen]`` table compares the final database with it,
+keeping ``pins``,
+``pin_order`` and ``outline`` (die and core), in releases 1.1 and 1.3.
+Because the file holds no standard cells, the check's figures of added
+cells and rerouted nets count the whole design, and only its three items
+are judged.  In release 1.2 the table compared the patched database with
+release 1.1's rebuilt final database and kept ``base_layers`` as well.
 
 The bump position is not in the database.  It is set by ``BUMP_ORIGIN``
 (5.0, 9.5 um), ``BUMP_PITCH`` (50 um) and ``BUMP_SIZE`` (16 um) in
@@ -416,8 +427,8 @@ pin-order scripts may differ only in their first line, which names the
 database that they were written from, and the cells that the change used
 are listed apart.  In the rehearsal of release 1.2 on release 1.1's own
 final database (``runs/patch-trial.rst``) every file was equal, and 785 of
-the 804 spare rows were unused and equal.  It has not yet run in a release
-run of release 1.2.
+the 804 spare rows were unused and equal, and so they were in release
+1.2's release run (``runs/release-1.2.rst``, Own checks).
 
 Changed masks
 ^^^^^^^^^^^^^
@@ -428,8 +439,8 @@ the GDS of releases 1.1 and 1.2 layer by layer
 up to M7 or in the placed cells.  In the rehearsal of release 1.2
 (``runs/patch-trial.rst``) the placed cells, fill and taps and every layer
 below M1 and above M7 were unchanged, and these 13 masks changed.  The
-release run of release 1.2 has not been made, and its list replaces this
-one.
+release run changed the same 13, with the shape counts of its own route
+(``runs/release-1.2.rst``, Masks).
 
 ==========  ====  ============  ============  ==============
 GDS layer   Mask  Shapes (1.1)  Shapes (1.2)  XOR area (um2)
@@ -448,3 +459,19 @@ GDS layer   Mask  Shapes (1.1)  Shapes (1.2)  XOR area (um2)
 65/0        V6          42,428        42,430           0.002
 70/0        M7           4,120         4,123           1.192
 ==========  ====  ============  ============  ==============
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2's RTL laid out anew by the full flow, because
+the constraints of ``shift`` and ``capture`` now time ``rst_n`` as a scan
+input with setup and hold (section "Constraints"), which the earlier
+layouts were never repaired or checked for.  Its function, IDCODE
+(``0x2000_D001``), ports, outline and pin places are release 1.2's, and
+``[frozen]`` holds the pins, pin order and outline to release 1.0's.  Every
+mask is new, the final netlist differs, and the chip's scan patterns must
+be generated again from release 1.3's ``qrd.v``.  The spare table lists
+fresh islands with no cell used.  The written SDC and the timing models of
+``shift`` and ``capture`` carry the hold requirement on ``rst_n``, which
+the chip's scan timing must meet: ``rst_n`` may change no earlier than the
+reference point of the scan inputs.

@@ -135,9 +135,12 @@ test mode the test clock mux feeds the TCK branch from ``clk``.
 Each mode has its own constraint file in ``constraints/`` (``func``,
 ``bist``, ``tap``, ``shift``, ``capture``) with its clocks and case
 analysis, and every mode then reads ``constraints/ports.sdc`` with the
-derates, the port budgets and the bounds on the crossings.  ``rst_n`` is
-asynchronous and bounded to one ``clk`` period, and the TCK and core
-domains cross under a bound of one core cycle in each direction.
+derates, the port budgets and the bounds on the crossings.  In ``func``,
+``bist`` and ``tap``, ``rst_n`` is asynchronous and bounded to one ``clk``
+period with its hold cut; in ``shift`` and ``capture``, where scan drives it
+past its synchronizer, it has the scan inputs' budget with setup and hold.
+The TCK and core domains cross under a bound of one core cycle in each
+direction.
 Placement and repair read ``constraints/flow.sdc``, which holds
 ``test_mode`` at 0 and leaves ``scan_en`` free, so that shift paths are
 repaired too.
@@ -347,8 +350,11 @@ database.
 Metal-only change
 -----------------
 
-Release 1.2 is made on release 1.1's final database with spare cells and
-wiring alone.  The base is release 1.1's own tree, taken from commit
+Release 1.2 was made on release 1.1's final database with spare cells and
+wiring alone.  From release 1.3 on, ``make signoff`` lays out the RTL in
+full, so the scripts of this section stay in the tree outside the build and
+CI, and run as described here at release 1.2's commit ``60705ea``.  The base
+is release 1.1's own tree, taken from commit
 ``cb1d657`` into ``build/base`` and built there by its own flow at 8
 threads, since detailed routing repeats exactly only at a fixed thread
 count (``flow/base.mk``).  The build stops when the rebuilt final netlist

@@ -445,7 +445,9 @@ on, 672 in release 1.0) load and unload every chain, and a shorter chain takes a
 leading filler bits as it has fewer stages, the TDO chain counting one stage
 fewer than it has flops.  In capture, ``rst_n`` and
 ``tap_trst_n`` act on the core and the TAP at the capturing edge, since
-both synchronizers are bypassed.
+both synchronizers are bypassed.  Both are therefore timed as scan inputs
+in shift and capture, with 40% of the period as their budget and a minimum
+of 0, setup and hold checked (integration notes, Constraints).
 
 In capture every flop loads its functional input, so the functional
 inputs must be held through the capture cycle:
