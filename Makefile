@@ -6,6 +6,8 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 THREADS ?= 8
 FINAL := $(BUILD)/6_final
+RELEASE_1_0_COMMIT := cb1d6572bacf1ee68bfd11a65b47cfd11c527e31
+RELEASE_1_0_PINS := build/release-1.0-pins.def
 CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
 PYTHON ?= python3
@@ -476,9 +478,8 @@ worst-paths: $(REPORTS)/worst_paths.tsv
 .PHONY: worst-paths
 
 # release 1.0's die, rows, macros and signal pins, as release 1.1's commit
-# holds them, for the sign-off configuration's [frozen] table
-RELEASE_1_0_COMMIT := cb1d6572bacf1ee68bfd11a65b47cfd11c527e31
-RELEASE_1_0_PINS := build/release-1.0-pins.def
+# holds them, for the sign-off configuration's [frozen] table (the names are
+# set at the top, since make signoff's prerequisites read them)
 $(RELEASE_1_0_PINS):
 	@mkdir -p $(@D)
 	git show $(RELEASE_1_0_COMMIT):signoff/release-1.0-pins.def > $@.part
