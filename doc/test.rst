@@ -103,16 +103,16 @@ NAME`` for the flops behind one clock gate, and ``test clock mux`` for the
 TCK branch, which ``clk`` drives in test mode.  A lockup latch is clocked by
 the branch of the segment before it.
 
-On release 1.1's final database, with the 67 spare flops on the free
+On release 1.3's final database, with the 67 spare flops on the free
 ``clk`` branch, the chains are:
 
 =============  ======  =========  =======  ===================================================
 Chain          Stages  Inversion  Latches  Clock branches from ``scan_in``
 =============  ======  =========  =======  ===================================================
-0, 1, 4, 7, 8  677     odd        0        ``clk``
+0, 1, 2, 4,    677     odd        0        ``clk``
+7, 8
 9              676     even       0        ``clk``
-2              677     odd        1        ``clk``, ``u_r_output.u_storage_gate``
-3              677     odd        1        ``u_r_output.u_storage_gate``, ``clk``
+3              677     odd        2        ``clk``, ``u_r_output.u_storage_gate``, ``clk``
 5              677     odd        1        ``clk``, ``u_pass_queue.u_storage_gate``
 6              677     odd        1        ``u_pass_queue.u_storage_gate``, ``clk``
 10             676     even       1        ``clk``, ``u_pivot_gate``
@@ -121,9 +121,10 @@ Chain          Stages  Inversion  Latches  Clock branches from ``scan_in``
 =============  ======  =========  =======  ===================================================
 
 Each chain is five or six stages longer than in release 1.0, whose chains
-had 671 to 672 stages, and the segments and lockup latches are those of
-release 1.0.  Release 1.2 changes no chain, and ``make compare-views``
-compares its chain tables with these.
+had 671 to 672 stages.  Release 1.3's placement is new, so its chains
+differ from release 1.1's, which release 1.2 kept: there chain 2 crossed
+into ``u_r_output.u_storage_gate`` and chain 3 began on it, with one
+latch each.  Nine lockup latches stand in both.
 
 Memory BIST
 -----------

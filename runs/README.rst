@@ -264,18 +264,29 @@ clock tree is built.  Area is the standard-cell area without taps.
      - 0 routed, 0 judged by the deck
      - 77,288, none added or moved
      - 10,367
+   * - ``release-1.3`` (make final of ``976e62c``, then make signoff, clean clone, empty build)
+     - ``673d14c``
+     - GDS and signoff: PASS
+     - +16.4 (func, SS)
+     - 0
+     - +15.6 (every mode, SS); +6.2 (FF); from ``rst_n`` in shift and capture +76.2 (SS), +39.3 (FF)
+     - 0
+     - 0 routed, 0 judged by the deck
+     - 77,150
+     - 10,352
 
 The records are ``synth-trial.rst``, ``place-trial.rst``,
 ``scan-trial.rst``, ``cts-trial.rst``, ``route-trial.rst``,
 ``release.rst``, ``hold-trial.rst``, ``eco-trial.rst``, ``closing.rst``,
 ``release-1.0.rst``, ``grt-repair.rst``, ``shift-timing.rst``,
 ``ir-activity.rst``, ``ir-split.rst``, ``release-1.1.rst``,
-``patch-trial.rst`` and ``release-1.2.rst``;
-``release.png``, ``release-1.0.png`` and ``release-1.1.png`` are the final
-layouts (the closing run's layout is the same as release 1.0's), and
+``patch-trial.rst``, ``release-1.2.rst`` and ``release-1.3.rst``;
+``release.png``, ``release-1.0.png``, ``release-1.1.png`` and
+``release-1.3.png`` are the final layouts (the closing run's layout is the
+same as release 1.0's), and
 ``eco-trial-routed.png`` is the layout of the routed ECO trial and
 ``patch-trial.png`` and ``release-1.2.png`` those of the release 1.2
 rehearsal and release run with their patched nets.  ``signoff.csv``
-holds the main figures of release 1.2's ``make signoff`` as ``signoff run
+holds the main figures of release 1.3's ``make signoff`` as ``signoff run
 --record`` wrote them, and sign-off's record check compares later runs
 with it.
