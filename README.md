@@ -220,7 +220,7 @@ the next release's):
 | `sim/` | behavioural models of the register-file macros and of the kit cells instantiated in the RTL, and the cell-model builder |
 | `constraints/` | SDC by mode (func, bist, tap, shift, capture), the shared port constraints, the flow's and the views' |
 | `flow/` | the Yosys and OpenROAD stages, scan swap and stitching, clock-tree balancing, routing, GDS and the hand-off views; `base.mk`, the rebuild of release 1.1's base for release 1.2, is not included by the Makefile and runs at `60705ea` |
-| `eco/` | release 1.2's metal-only change: changed points, the spare-cell patch, the held routing and splice, the patched paths' timing, and release 1.1's checksums; not included by the Makefile, it runs at release 1.2's commit `60705ea` |
+| `eco/` | release 1.2's metal-only change: changed points, the spare-cell patch, the held routing and splice, the patched paths' timing, and release 1.1's checksums; not included by the Makefile, it runs at release 1.2's commit `60705ea`, except the wire reader `eco/wires.py`, which the layout pictures also use |
 | `scripts/` | the floorplan, scan-chain, cell, spare, reset-hold and scan-power checks, the timing models' arc check, the mask and view comparisons of release 1.2, and their shared report lines |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
