@@ -58,18 +58,8 @@ if {![info exists ::env(CHECK_SESSION)]} {
 
   foreach mode $modes {
     foreach corner $corners {
-      set output [split [read $pipes($mode,$corner)] "\n"]
-      set status [catch {close $pipes($mode,$corner)}]
-      set done 0
-      foreach line $output {
-        switch -regexp -matchvar match -- $line {
-          {^ok    (.*)} { check 1 [lindex $match 1] }
-          {^FAIL  (.*)} { check 0 [lindex $match 1] }
-          {^note  } { puts $line }
-          {^(\[ERROR|Error:)} { check 0 "$mode $corner: $line" }
-          {^session done$} { set done 1 }
-        }
-      }
+      lassign [relay_session $pipes($mode,$corner) "$mode $corner"] status output
+      set done [expr {"session done" in $output}]
       check [expr {!$status && $done}] "$mode $corner: session ran to its end"
       if {$status || !$done} {
         puts [join [lrange $output end-8 end] "\n"]
@@ -79,32 +69,33 @@ if {![info exists ::env(CHECK_SESSION)]} {
   finish
 }
 
-# one mode at one corner
+# one mode at one corner: with the SPEF as the flow's other timing sessions
+# load a corner, else on placement estimates
 lassign $::env(CHECK_SESSION) mode corner
 source $::env(FLOW_DIR)/common.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(LIBS_[string toupper $corner]) {
-  read_liberty $lib
-}
-read_db $::env(CHECK_ODB)
 set routed [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""}]
-set propagated [expr {$routed || ([info exists ::env(CHECK_PROPAGATED)] && $::env(CHECK_PROPAGATED) eq "1")}]
-# with the tree built, the port budgets count from the registers' mean arrival
-if {$propagated} {
-  set ::clock_tree_built 1
-}
 if {$routed} {
-  read_spef $::env(CHECK_SPEF)
+  load_timing_corner $::env(CHECK_ODB) $::env(CHECK_SPEF) $mode $corner
 } else {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib $::env(LIBS_[string toupper $corner]) {
+    read_liberty $lib
+  }
+  read_db $::env(CHECK_ODB)
+  # with the tree built, the port budgets count from the registers' mean arrival
+  set propagated [expr {[info exists ::env(CHECK_PROPAGATED)] && $::env(CHECK_PROPAGATED) eq "1"}]
+  if {$propagated} {
+    set ::clock_tree_built 1
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+  read_mode_sdc $mode
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+  }
 }
-read_mode_sdc $mode
 if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
-}
-if {$propagated} {
-  set_propagated_clock [all_clocks]
 }
 
 proc ends_from_reset {delay} {

@@ -36,15 +36,10 @@ if {![info exists ::env(POWER_MODE)]} {
   unset ::env(POWER_MODE)
 
   foreach mode {func shift} {
-    set output [split [read $pipes($mode)] "\n"]
-    set status [catch {close $pipes($mode)}]
+    lassign [relay_session $pipes($mode) $mode] status output
     foreach line $output {
-      switch -regexp -matchvar match -- $line {
-        {^ok    (.*)} { check 1 [lindex $match 1] }
-        {^FAIL  (.*)} { check 0 [lindex $match 1] }
-        {^note  } { puts $line }
-        {^ERROR: (.*)} { check 0 [lindex $match 1] }
-        {^power (\S+)} { set power($mode) [lindex $match 1] }
+      if {[regexp {^power (\S+)} $line -> value]} {
+        set power($mode) $value
       }
     }
     check [expr {!$status && [info exists power($mode)]}] "$mode power analysed"
