@@ -206,8 +206,8 @@ the next release's):
   (`runs/eco-trial.rst`; the flow has no such session).  With
   `op_code[11:4]` held low in capture, as `doc/test.rst` asks, the chip's
   scan patterns cannot test the faults of the reserved-bit gates that need
-  a high bit.  The release 1.1 ECO stage does not time its own result after
-  its route.
+  a high bit.  The flow's ECO stage does not time its own result after its
+  route (`eco_untimed`).
 
 ## Layout of the repository
 
