@@ -269,31 +269,46 @@ cycle 3, saturation or wrap in cycle 4.
 Accuracy
 --------
 
-The model's tests compare the parameter unit with double-precision
-floating point on 20,000 random pairs, whose parts are drawn at random
-magnitudes from 2^0 to 2^15, on 676 corner pairs built from the values 0,
-1, -1, 2, -2, 3, 181, 4096, -4096, 23170, 32767, -32767 and -32768, and on
-seven pairs near the bounds.  The largest errors come from a search,
-``python3 -m model.search_accuracy pairs --count 150000000 --jobs 3 --keep
-400 --rounds 500``: 150 million pairs of the tests' generator, then a climb
-from the 400 worst pairs of each output to neighbouring inputs.  A search
-cannot try every input, so these are the largest found, and the bounds are
-those figures rounded up.
+An error is taken in LSB of the output, for each real or imaginary part
+alone, against the exact value; for ``s`` and ``r`` the exact value is
+first clamped to the 16-bit range.  No bound on these errors has been
+derived for every input.  The table gives the largest errors that one
+search found, ``python3 -m model.search_accuracy pairs --count 150000000
+--jobs 3 --keep 400 --rounds 500``: 150 million pairs of the model tests'
+generator, then a climb from the 400 worst pairs of each output to
+neighbouring inputs.  Other legal inputs exceed them, as the table's
+other columns show (``python3 -m model.accuracy_examples``).
 
-========  ===========================  =============================
-Output    Largest error found          Bound in the model's tests
-========  ===========================  =============================
-c         1.048 LSB of Q1.15           1.05 LSB
-s         0.958 LSB of Q1.15           0.96 LSB
-r         1.066 LSB                    1.07 LSB
-lane      0.5 LSB (rounding only)      0.5 LSB
-========  ===========================  =============================
+======  ==================  ============  ===============  ==============
+Output  Largest that the    A larger      at ``a``         and ``b``
+        search found        error
+======  ==================  ============  ===============  ==============
+c       1.048 LSB           1.078 LSB     (-16698, -350)   (-5, -223)
+s       0.958 LSB           0.978 LSB     (42, -237)       (19, 16250)
+r       1.066 LSB           1.102 LSB     (-32110, 9201)   (-79, 29)
+======  ==================  ============  ===============  ==============
 
-The errors of ``s`` and ``r`` are taken against the exact value clamped
-to the 16-bit range.  Over a whole matrix with a shift of 3, applying the
-rotations that the model sends, in floating point, to the scaled input
-gives ``Q^H A``.  Over 120,000 random matrices of uniform 16-bit parts with
-saturation on (``python3 -m model.search_accuracy matrices --count 120000
---jobs 3``), it differed from the model's R by at most 5.63 LSB, and its
-elements below the diagonal were within 4.87 LSB of zero.  The tests hold
-both to 6 LSB on 20 matrices.
+The lane's only error is its rounding of the exact sums (Lane update):
+at most 0.5 LSB for every input, against the exact value clamped to the
+16-bit range with saturation on, and wherever that value is in range
+without it.
+
+The model's tests hold ``c``, ``s`` and ``r`` to 1.05, 0.96 and 1.07 LSB
+on 20,000 random pairs, whose parts are drawn at random magnitudes from
+2^0 to 2^15, on 676 corner pairs built from the values 0, 1, -1, 2, -2,
+3, 181, 4096, -4096, 23170, 32767, -32767 and -32768, and on seven pairs
+near those limits.  These are limits of those tests on those inputs, not
+bounds of the unit.
+
+Over a whole matrix with a shift of 3, applying the rotations that the
+model sends, in floating point, to the scaled input gives ``Q^H A``.  Its
+distance from the model's R is taken element by element as the magnitude
+of the complex difference, in LSB.  Over one sample of 120,000 random
+matrices of uniform 16-bit parts with saturation on (``python3 -m
+model.search_accuracy matrices --count 120000 --jobs 3``), it was at
+most 5.63 LSB from R, and at most 4.87 LSB below the diagonal.  These are
+the largest of that sample, and other matrices of that kind exceed them:
+``python3 -m model.accuracy_examples`` gives one at 6.20 LSB from R and
+one at 5.65 LSB below the diagonal.  The model's tests hold both to 6
+LSB on their 20 matrices; that too is a limit of those tests, which the
+first of those matrices exceeds.

@@ -381,17 +381,17 @@ Test-mode setup
 
 The chip's DFT owner sets the block's test pins as follows:
 
-==========  =========  =======  =======  ==========================================
-Mode        test_mode  scan_en  clk      TAP pins
-==========  =========  =======  =======  ==========================================
-functional  0          0        941 ps   ``tap_trst_n`` low, or the chip's TAP reset
-BIST        0          0        941 ps   TCK at most 50 MHz
-scan shift  1          1        10 ns    ``tap_trst_n`` held high, ``tap_tck``
-                                         unused
-scan        1          0        10 ns    ``tap_trst_n`` as the pattern sets it,
-capture                                  ``tap_tck`` unused, functional inputs
-                                         held (subsection "Scan" below)
-==========  =========  =======  =======  ==========================================
+==========  =========  =======  ===============  ==========================================
+Mode        test_mode  scan_en  clk              TAP pins
+==========  =========  =======  ===============  ==========================================
+functional  0          0        941 ps to 10 ns  ``tap_trst_n`` low, or the chip's TAP reset
+BIST        0          0        941 ps to 10 ns  TCK at most 50 MHz
+scan shift  1          1        10 ns            ``tap_trst_n`` held high, ``tap_tck``
+                                                 unused
+scan        1          0        10 ns            ``tap_trst_n`` as the pattern sets it,
+capture                                          ``tap_tck`` unused, functional inputs
+                                                 held (subsection "Scan" below)
+==========  =========  =======  ===============  ==========================================
 
 In functional use the chip must hold ``test_mode`` and ``scan_en`` low at
 all times, because the timing models and constraints of the functional

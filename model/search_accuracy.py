@@ -1,9 +1,11 @@
 """Search for the largest errors of the parameter unit and of Q^H A.
 
-The figures of the specification's accuracy table ("Arithmetic", Accuracy)
-come from this search.  It uses the model tests' own pair generator, error
-measure and floating-point check of a whole matrix, so its figures and the
-tests' limits measure the same thing.
+The largest errors found that the specification gives ("Arithmetic",
+Accuracy) come from this search.  It uses the model tests' own pair
+generator, error measure and floating-point check of a whole matrix, so its
+figures and the tests' limits measure the same thing.  A search cannot try
+every input: its figures are the largest that it found, not bounds, and
+other inputs exceed them (model/accuracy_examples.py).
 
     python3 -m model.search_accuracy pairs --count 20000000 --jobs 3
     python3 -m model.search_accuracy matrices --count 12000 --jobs 3

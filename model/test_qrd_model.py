@@ -10,13 +10,15 @@ from model.qrd_model import (
     scale_word, triangularize, triangularize_detail, unpack_element, unpack_params,
     unpack_word)
 
-# the largest errors that model/search_accuracy.py found, rounded up
+# limits of these tests: the largest errors that one run of
+# model/search_accuracy.py found, rounded up.  They are not bounds of the
+# parameter unit, and other legal inputs exceed them
+# (model/accuracy_examples.py; specification, "Arithmetic", Accuracy)
 C_LIMIT = 1.05
 S_LIMIT = 0.96
 R_LIMIT = 1.07
 
 # pairs near those limits: the search's worst of each output, and four more
-# whose errors exceed the limits that the tests held before
 WORST_PAIRS = [
     ((6442, -5287), (53, 35)),
     ((-91, 85), (-1745, 1048)),

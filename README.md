@@ -138,9 +138,12 @@ Closed:
   hold (`make check-reset-hold`, in CI on the placed database), and the
   timing models' arc check fails an input with setup and no hold arc but
   for a written reason; each was seen to fail on its bad input.
-- The specification's accuracy figures come from a search of 150 million
-  pairs and 120,000 matrices (`model/search_accuracy.py`), with the model
-  tests' limits equal to them; the ports' documents state the zero-target
+- The specification's accuracy section gives the largest errors that a
+  search of 150 million pairs and a sample of 120,000 matrices found
+  (`model/search_accuracy.py`), states that other legal inputs exceed them
+  and lists such inputs (`model/accuracy_examples.py`); the model tests'
+  limits are those figures rounded up, limits of the tests and not bounds
+  of the unit.  The ports' documents state the zero-target
   result, the START-and-beat case, when `op_ready` falls for BIST, the fail
   data after a core reset, the power-up order of the two resets, TCK
   stopping in any state, the range of `clk` and the coupling faults that
@@ -201,6 +204,11 @@ the next release's):
   cover instead.
 - The register-file macros have only a typical timing view and no layout:
   paths through them are estimates and their GDS cells are empty.
+- The parameter unit's errors have no bound derived for every input: the
+  specification gives the largest errors found, and legal inputs exceed
+  them and the model tests' limits (c 1.078, s 0.978 and r 1.102 LSB
+  against limits of 1.05, 0.96 and 1.07; one matrix 6.20 LSB from R
+  against the tests' 6 LSB).
 - Known weaknesses: an OpenROAD timing session that read an ECO database's
   SPEF for both corners at once crashed with signal 11, cause not found
   (`runs/eco-trial.rst`; the flow has no such session).  With
