@@ -208,7 +208,7 @@ the next release's):
   specification gives the largest errors found, and legal inputs exceed
   them and the model tests' limits (c 1.078, s 0.978 and r 1.102 LSB
   against limits of 1.05, 0.96 and 1.07; one matrix 6.20 LSB from R
-  against the tests' 6 LSB).
+  against the tests' 6 LSB; `accuracy_bound`).
 - Known weaknesses: an OpenROAD timing session that read an ECO database's
   SPEF for both corners at once crashed with signal 11, cause not found
   (`runs/eco-trial.rst`; the flow has no such session).  With
